@@ -71,7 +71,7 @@ given in the Colugo-FIB Interface, section Resets at the ports. The sender spend
 send on both lanes in every cycle. A request sent without a credit is dropped when the input queue is full and sets
 LOOKUP_ERROR, which software can poll. Responses have no back-pressure, so the receiver must be able to take two
 responses in every cycle, on either lane and in any order, and identify each by its tag. The block sustains at least 1.8
-lookups per cycle with random keys that all hit, and answers in at most 22 cycles without contention.
+lookups per cycle with random keys that all hit, and answers in at most 23 cycles without contention.
 
 Power-up
 ========

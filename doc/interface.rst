@@ -167,7 +167,7 @@ request. The block does not check tags, so the sender must keep the tags of its 
 to tell them apart. When only one response leaves in a cycle it is on lane 0, so ``rsp1_valid`` is never high without
 ``rsp0_valid``. ``rspN_tag``, ``rspN_hit`` and ``rspN_nexthop`` have no meaning while ``rspN_valid`` is low.
 
-Without contention, a request whose ``reqN_valid`` is high in cycle t is answered in cycle t + 22 at most, as given in
+Without contention, a request whose ``reqN_valid`` is high in cycle t is answered in cycle t + 23 at most, as given in
 the Colugo-FIB Specification, section Lookup pipeline, and the limit is 24.
 
 Outcome of a lookup

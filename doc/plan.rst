@@ -216,9 +216,12 @@ western bank is one cycle nearer in each direction.
      - spine register (eastern banks only)
      - top, middle of the spine
    * - 20
-     - response concentrator
+     - host return buffer
      - top, west end
    * - 21
+     - response concentrator
+     - top, west end
+   * - 22
      - response output register
      - top, west edge
 
@@ -228,12 +231,14 @@ Latency
 A request whose ``reqN_valid`` is high in clk cycle t is answered with ``rspN_valid`` high in cycle t + L. In other
 words, L is the number of clk cycles from the edge that samples the request into the input register to the edge at which
 a receiver samples the response. Stage k of the table holds the lookup in cycle t + 1 + k. Without other traffic, L is
-22 when the prefix bank and the host bank are both eastern, 20 when one of them is western and 18 when both are. A
+23 when the prefix bank and the host bank are both eastern, 21 when one of them is western and 19 when both are. A
 prefix miss has no host pass and is answered sooner than a hit through the same prefix bank. The limit is 24 cycles for
 every lookup without contention. A prefix result waits one cycle in its return buffer before the concentrator picks
 it (cycle 10), because a western bank's result valid crossing the spine and then deciding the pick, the slot select
-and the host queue write in one cycle missed the period by about 61 ps in the placed top (run top-2). The two cycles
-between 22 and the limit remain for a register stage that placed timing may prove necessary.
+and the host queue write in one cycle missed the period by about 61 ps in the placed top (run top-2). A host result
+waits one cycle in its return buffer too (cycle 20): on global-route parasitics of run top-5 the response
+concentrator's same-cycle pick from a western bank's result valid was the worst path of the top, at -437 ps before
+any repair after global routing. One cycle between 23 and the limit remains.
 
 Throughput
 ----------
@@ -250,20 +255,20 @@ cycle-level queueing model (model/queue_model.py) predicts the following figures
      - ``RETURN_DEPTH`` 4
      - ``RETURN_DEPTH`` 8
    * - 2
-     - 1.127
-     - 1.647
+     - 1.092
+     - 1.640
      - 1.747
    * - 4
-     - 1.349
-     - 1.957
+     - 1.293
+     - 1.951
      - 1.997
    * - 8
-     - 1.466
-     - 1.999
+     - 1.398
+     - 1.997
      - 2.000
 
-``RETURN_DEPTH`` must be at least 4. At 2 an eastern bank can issue only two host probes in its 9-cycle return credit
-loop (10 cycles for prefix probes), which is below its mean load. A prefix insert is refused early because prefix entries never move, so
+``RETURN_DEPTH`` must be at least 4. At 2 an eastern bank can issue only two probes of a class in its 10-cycle return
+credit loop, which is below its mean load. A prefix insert is refused early because prefix entries never move, so
 software must expect FULL from ``PREFIX_INSERT`` well before the table is a third full.
 
 Flow control
@@ -302,7 +307,7 @@ Return buffers
 Concentrators
   The prefix-result concentrator picks up to two of the eight prefix return buffers per cycle in round-robin order,
   starting after the previous cycle's first pick, and its first pick goes to slot 0. A prefix result can be picked
-  from the cycle after it arrives in its return buffer, while a host result can be picked in the cycle it arrives. Its
+  from the cycle after it arrives in its return buffer, and so can a host result. Its
   output slot N feeds host lane N, so two results picked together never compete for one host queue, and results carry
   no lane. The response concentrator picks up to two ready results per cycle, in round-robin order, from the eight host
   return buffers and the two prefix-miss slots, and puts them on rsp0 and then rsp1. The response lanes have no

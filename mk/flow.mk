@@ -160,10 +160,8 @@ top-cts: top-place
 	  $(TOP_FLOW) CORNERS=fast run RUN_SCRIPT=flow/colugo_fib/hold.tcl RUN_LOG_NAME_STEM=4_2_hold && \
 	  grep -q '^hold: written 4_cts.odb' $(TOP_WORK)/logs/asap7/colugo_fib/$(TOP_VARIANT)/4_2_hold.log)
 
-# global route, judged before detailed routing starts
-# One or two nets from the south pins overflow single columns of M7 over the lower partitions. The flow's own stage
-# repairs after global routing with incremental reroutes, which ran over 25 minutes on one thread and then stopped on
-# that congestion (run top-4), so the top uses a global-route script of its own, with no repair after the tree's.
+# global route and repair on its parasitics, judged before detailed routing starts
+# The top's own script sets the global router's layer range so that M7 over the partitions counts (see the script).
 top-grt: top-cts
 	$(call checked_stage,$(TOP_STAMPS)/grt,$(TOP_STAMPS)/cts,$(TOP_CONFIG) flow/colugo_fib/global_route.tcl,\
 	  $(TOP_RESULTS)/5_1_grt.odb,\

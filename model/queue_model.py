@@ -26,11 +26,13 @@ POP_TO_PROBE_CREDIT = {"east": 3, "west": 2}
 # arbitration to a result that the concentrator can pick: SRAM read, correction, compare and result register,
 # spine register (east only) and return buffer
 ARBITRATION_TO_RESULT = {"east": 5, "west": 4}
-# a prefix result waits one cycle in its return buffer before the prefix concentrator can pick it
+# a prefix result waits one cycle in its return buffer before the prefix concentrator can pick it, and a host result
+# one cycle before the response concentrator can
 PREFIX_BUFFER_WAIT = 1
+HOST_BUFFER_WAIT = 1
 # concentrator pick to the bank issuing against that return credit again: pulse register in the top, spine register
-# (east only), bank input register and the counter in the bank. The return credit round trip is 9 cycles east and 7
-# west, so RETURN_DEPTH 2 holds an eastern bank below its mean load of a quarter probe per class and cycle
+# (east only), bank input register and the counter in the bank. With the cycle a result waits in its return buffer,
+# the return credit round trip is 10 cycles east and 8 west, so RETURN_DEPTH 2 holds an eastern bank below its mean load of a quarter probe per class and cycle
 PICK_TO_RETURN_CREDIT = {"east": 4, "west": 3}
 # prefix concentrator pick to the host hash and bank select of its output slot
 PICK_TO_HOST_SELECT = 1
@@ -166,7 +168,7 @@ class Pipeline:
                 self.round_robin[bank][probe_class] = 1 - lane
                 self.return_credits[bank][probe_class] -= 1
                 self.schedule(POP_TO_PROBE_CREDIT[side(bank)], ("probe_credit", bank, probe_class, lane))
-                wait = PREFIX_BUFFER_WAIT if probe_class == PREFIX else 0
+                wait = PREFIX_BUFFER_WAIT if probe_class == PREFIX else HOST_BUFFER_WAIT
                 self.schedule(ARBITRATION_TO_RESULT[side(bank)] + wait, ("result", bank, probe_class, lookup))
 
     # host hash and bank select of each concentrator output slot

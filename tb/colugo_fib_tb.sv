@@ -1585,7 +1585,7 @@ module colugo_fib_tb
         end while (hv.lowest_free < 0);
         id = add_key(vrf, prefix, iid);
         host_insert(vrf, prefix, iid, random_nexthop());
-        expected = 18 + 2 * (pb / 2 % 2) + 2 * (hb / 2 % 2);
+        expected = 19 + 2 * (pb / 2 % 2) + 2 * (hb / 2 % 2);
         lookup_and_wait(id, hb % 2);
         if (last_latency != expected)
           fail($sformatf("lookup through prefix bank %0d and host bank %0d: latency %0d, expected %0d", pb, hb, last_latency, expected));
@@ -1593,7 +1593,7 @@ module colugo_fib_tb
       end
       id = add_key(vrf, prefix, iid_in_bank(pid, (pb + 3) % 8));
       lookup_and_wait(id, 1);
-      expected = 18 + 2 * (pb / 2 % 2) + 2 * ((pb + 3) % 8 / 2 % 2);
+      expected = 19 + 2 * (pb / 2 % 2) + 2 * ((pb + 3) % 8 / 2 % 2);
       if (last_latency != expected) fail($sformatf("host miss through banks %0d and %0d: latency %0d, expected %0d", pb, (pb + 3) % 8, last_latency, expected));
       id = add_key(vrf, prefix_in_bank(vrf, pb), random64());
       lookup_and_wait(id, 0);

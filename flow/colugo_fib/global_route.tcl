@@ -1,19 +1,48 @@
-# Global routing of the top without the flow's incremental repair rounds, which stop on congestion. A few nets from
-# the south pins still overflow single columns of M7 over the lower partitions; they are let through, and detailed
-# routing and the router's check judge them.
+# Global routing of the top, then repair on its parasitics.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 source $::env(PLATFORM_DIR)/fastroute.tcl
 
+# The global router also blocks the last layer of its range over a block whose obstructions reach the layer below,
+# so with M7 as the last layer it saw no M7 over the partitions (their obstructions end on M6) and sent the south pins'
+# nets through the channels (runs top-5 and top-6). M8 closes the range with no capacity, so M7 stays the top signal
+# layer and is usable over the partitions.
+set_routing_layers -signal M2-M8 -clock $::env(MIN_CLK_ROUTING_LAYER)-M8
+set_global_routing_layer_adjustment M8 1.0
+
 pin_access
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -congestion_iterations 30 -verbose \
-  -allow_congestion
+if {[catch {global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -congestion_iterations 30 \
+      -verbose} message]} {
+  orfs_write_db $::env(RESULTS_DIR)/5_1_grt-failed.odb
+  error $message
+}
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
+report_tns -digits 0
+
+# repair on global-route parasitics, each change legalized and rerouted
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing_helper -setup
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 0
+report_design_area
+
+# the detailed router reads its layer range from the database
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb

@@ -34,10 +34,13 @@ module fib_response_concentrator
   host_rsp_t [NUM_LANES-1:0] chosen;
 
   // host return buffers
+  // a result is picked from its buffer one cycle after it arrives, so that the pick starts from registers at the west
+  // end and not from a bank's result valid across the spine
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_buffer
     fib_return_buffer #(
       .WIDTH(HOST_RSP_W),
-      .DEPTH(RETURN_DEPTH)
+      .DEPTH(RETURN_DEPTH),
+      .BYPASS(1'b0)
     ) u_buffer (
       .clk(clk),
       .rst(rst),
