@@ -79,7 +79,8 @@
       "+test=credits",
       "+test=stale_sender",
       "+test=ordering",
-      "+test=murphi_cases"
+      "+test=murphi_cases",
+      "+test=power_up"
     ]
   },
   "spec": "doc/plan.rst",

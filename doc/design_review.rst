@@ -106,32 +106,35 @@ column names the testbench run (``+test=NAME``), the model or the flow run that 
      - high
      - An insert looks for a match first and rewrites it without changing the count. The count is raised only when a
        new entry will be placed, after the read-only path search, and an insert at 65,535 is refused with COUNT_LIMIT.
-     - ``+test=commands``, ``make model``
+     - ``+test=commands`` (reference count read after each step, FULL, an aborted insert and COUNT_LIMIT at 65,535),
+       ``make model``
    * - S2
      - Nothing initialized the SRAMs. Random power-up contents make about 49.6% of the words uncorrectable, and about a
        quarter decode as valid entries.
      - high
      - CLEAR_TABLE writes the encoded invalid word to all 12,288 locations and is required after power-up. A core reset
        keeps the contents.
-     - every testbench run (each starts with CLEAR_TABLE, and gate-level runs start from random memories),
-       ``+test=ordering``
+     - ``+test=power_up`` (random words before CLEAR_TABLE, then every location probed), every testbench run (each
+       starts with CLEAR_TABLE, and gate-level runs start from random memories), ``+test=ordering``
    * - S3
      - An asynchronous reset assertion fed synchronous logic. A write enable could survive while its address select
        cleared, and the SRAM clock gate could give a short pulse.
      - high
      - Both edges of each reset are synchronized by two flops without an asynchronous clear in the receiving domain.
-     - ``+test=core_reset``, ``+test=axi_reset``, sign-off timing (reset pin bounds)
+     - ``+test=core_reset`` and ``+test=axi_reset`` (pins fall inside a cycle, during engine writes, and the ports
+       must change only at the synchronized edge), sign-off timing (reset pin bounds)
    * - S4
      - A host duplicated by an interrupted move returned a wrong next hop after a next-hop update, whichever copy a
        priority or AND-OR select took.
      - high
      - NEXTHOP_UPDATE and HOST_INSERT invalidate every match but the lowest before rewriting it, and HOST_DELETE
        invalidates every match.
-     - ``make model``, ``+test=murphi_cases``, ``+test=core_reset``
+     - ``+test=commands`` (two copies with different next hops, by raw writes and by a core reset during a move),
+       ``make model``, ``+test=murphi_cases``, ``+test=core_reset``
    * - S5
      - ``axi_clk_phase`` was open by one core cycle, and a duplicate of the toggle flop and a delayed copy of it are
        inverses.
      - medium
      - ``axi_clk_phase`` is high during the core cycle that ends at each rising edge of ``axi_clk``, so it can enable
        the master's clock gate directly.
-     - ``+test=ordering``, ``+test=core_reset``, sign-off timing
+     - every testbench run (``axi_clk_phase`` compared with a model of the divider in every cycle), sign-off timing

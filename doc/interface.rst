@@ -629,7 +629,10 @@ AXI reset alone
   edge 4 and answered as in any other cycle.
 
 Both resets
-  ``axi_clk`` stops, with ``axi_clk_phase`` held at 0, for as long as both domains are in reset. The AXI domain leaves
+  ``axi_clk`` stops, with ``axi_clk_phase`` held at 0, for as long as both domains are in reset: from the ``clk`` edge
+  after the later of the two synchronized resets takes effect (edge 2 of ``clk`` after ``rst_n`` falls, edge 2 of
+  ``axi_clk`` after ``s_axi_aresetn`` falls), so that ``axi_clk_phase`` is low in the cycle that ends at that edge
+  and after it. The AXI domain leaves
   reset only after the core domain has, since its synchronizer needs ``axi_clk``. After the core domain's release the
   rules of the two cases above apply.
 

@@ -7,7 +7,7 @@ module colugo_fib_tb
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int MAX_KEYS = 4096;
+  localparam int MAX_KEYS = 8192;
   localparam int MAX_VERSIONS = 65536;
   localparam int WORDS = NUM_BANKS * 6 * 256;
   localparam longint FOREVER = 64'h7fff_ffff_ffff_ffff;
@@ -447,9 +447,57 @@ module colugo_fib_tb
   longint credit_last_cycle [2] = '{-1, -1};
   longint core_release_cycle = -1;
   int phase_toggle_count = 0;
+  longint last_response_cycle = -1;
+
+  // divider model: a two-flop synchronizer per domain, the AXI one on axi_clk, and a toggle held at 0 only while both
+  // domains are in reset. It steps at each falling edge with the pins as they were at the rising edge before, and is
+  // joined to the block after 10 cycles of both pins low at power-up, when every flop of it is 0.
+  bit model_core_sync [2] = '{1'b0, 1'b0};
+  bit model_axi_sync [2] = '{1'b0, 1'b0};
+  bit model_phase = 1'b0;
+  bit model_joined = 0;
+  logic core_pin_at_edge = 1'b0;
+  logic axi_pin_at_edge = 1'b0;
+
+  // outputs are sampled after the drive point and at the falling edge, and a reset pin changed inside a cycle moves
+  // between the two
+  localparam int OUTPUT_BITS = 116;
+  logic [OUTPUT_BITS-1:0] outputs_early = '0;
+
+  function automatic logic [OUTPUT_BITS-1:0] port_outputs();
+    return {scan_out, axi_clk_phase, req_credit[0], req_credit[1], rsp_valid[0], rsp_tag[0], rsp_hit[0], rsp_nexthop[0],
+            rsp_valid[1], rsp_tag[1], rsp_hit[1], rsp_nexthop[1], s_axi_awready, s_axi_wready, s_axi_bvalid,
+            s_axi_bresp, s_axi_arready, s_axi_rvalid, s_axi_rdata, s_axi_rresp};
+  endfunction
 
   always @(negedge clk) begin
     logic [39:0] axi_outputs;
+
+    if (cycle > 2 && port_outputs() != outputs_early)
+      fail($sformatf("outputs changed inside cycle %0d, away from the clk edges (%029h -> %029h)", cycle,
+                     outputs_early, port_outputs()));
+    begin
+      bit core_reset_n;
+      bit axi_reset_n;
+      core_reset_n = model_core_sync[1];
+      axi_reset_n = model_axi_sync[1];
+      if (model_phase) begin
+        model_axi_sync[1] = model_axi_sync[0];
+        model_axi_sync[0] = axi_pin_at_edge;
+      end
+      model_core_sync[1] = model_core_sync[0];
+      model_core_sync[0] = core_pin_at_edge;
+      model_phase = (core_reset_n || axi_reset_n) ? !model_phase : 1'b0;
+    end
+    if (!model_joined && cycle >= 10 && cycle <= 12 && !rst_n && !s_axi_aresetn) begin
+      model_joined = 1;
+      model_core_sync = '{1'b0, 1'b0};
+      model_axi_sync = '{1'b0, 1'b0};
+      model_phase = 1'b0;
+    end
+    if (model_joined && axi_clk_phase !== model_phase)
+      fail($sformatf("axi_clk_phase is %0b in cycle %0d, but the divider gives %0b (1 when the cycle ends at a rising edge of axi_clk)",
+                     axi_clk_phase, cycle, model_phase));
 
     phase_sample_previous = phase_sample;
     phase_sample = axi_clk_phase;
@@ -489,6 +537,7 @@ module colugo_fib_tb
       end
     end
 
+    if (rsp_valid[0]) last_response_cycle = cycle;
     if (rsp_valid[1] && !rsp_valid[0] && cycle >= core_quiet_from) fail("rsp1_valid high without rsp0_valid");
     if (!receiver_reset) begin
       for (int port = 0; port < 2; port++) begin
@@ -506,7 +555,10 @@ module colugo_fib_tb
   endfunction
 
   always @(posedge clk) begin
+    core_pin_at_edge = rst_n;
+    axi_pin_at_edge = s_axi_aresetn;
     #(drive_ns);
+    outputs_early = port_outputs();
     for (int lane = 0; lane < 2; lane++) begin
       int id;
       int tag;
@@ -1325,7 +1377,7 @@ module colugo_fib_tb
   endtask
 
   // power-up: both resets, then CLEAR_TABLE before anything is judged
-  task automatic start_run();
+  task automatic start_run(bit clear = 1);
     logic [31:0] data;
     rst_n = 1'b0;
     s_axi_aresetn = 1'b0;
@@ -1340,7 +1392,12 @@ module colugo_fib_tb
     if (data[15:0] != {8'd8, 4'(RETURN_DEPTH), 4'(PROBE_DEPTH)}) fail($sformatf("INFO reads %08h", data));
     read_seq();
     if (last_status[2:0] != 3'b000) fail($sformatf("STATUS after power-up reads %08h", last_status));
-    clear_table();
+    if (clear) clear_table();
+  endtask
+
+  // a random point between the drive point and the falling edge
+  task automatic inside_cycle();
+    #(period_ns * real'($urandom_range(5, 25)) / 100.0);
   endtask
 
   // key helpers
@@ -1867,6 +1924,11 @@ module colugo_fib_tb
     check_word(7, 2, 232, "entry outside its buckets");
     check_word(7, 4, 234, "free slot named by the hash of an entry outside its buckets");
     check_all_keys(keys, "after the moves");
+
+    check_reference_count(keys);
+    check_duplicated_host(keys);
+    check_duplicated_by_reset(keys);
+    check_all_keys(keys, "after the count and duplicate cases");
   endtask
 
   // ECC
@@ -2339,6 +2401,7 @@ module colugo_fib_tb
     axi_write(REG_COMMAND, OP_HOST_INSERT, response);
     expect_response("HOST_INSERT before the reset", response, RESP_OKAY);
     wait_cycles(delay);
+    inside_cycle();
     assert_core_reset(1);
     while (cycle < core_fall_edge + CORE_RESET_STATUS_EDGE) axi_edge();
     read_reg(REG_STATUS, status);
@@ -2397,6 +2460,7 @@ module colugo_fib_tb
     watchdog_limit = 400000;
     start_run();
     populate(12, 6, keys);
+    check_core_reset_edge(keys[0]);
     random_keys = keys;
     sender_random = '{1'b1, 1'b1};
     wait_cycles(150);
@@ -2555,6 +2619,8 @@ module colugo_fib_tb
 
   task automatic assert_axi_reset();
     axi_edge();
+    if ($urandom_range(1) == 1) wait_cycles(1);
+    inside_cycle();
     s_axi_aresetn = 1'b0;
     axi_edge();
     axi_fall_edge = cycle;
@@ -2657,6 +2723,39 @@ module colugo_fib_tb
     expect_response("write after the AXI reset", response, RESP_OKAY);
     shadow_vrf = 32'h0ABC;
     expect_reg(REG_KEY_VRF, 32'h0ABC);
+
+    // host insert through an AXI reset
+    begin
+      prefix_view_t pv_host;
+      host_view_t hv;
+      prefix_entry_t entry;
+      logic [63:0] iid;
+      pv_host = prefix_view(12'h0AA, prefix);
+      iid = easy_iid(pv_host.pid);
+      keys.push_back(add_key(12'h0AA, prefix, iid));
+      hv = host_view(pv_host.pid, iid);
+      set_key(12'h0AA, prefix, iid, 18'h2_5A5A);
+      hold_answers();
+      started = cycle;
+      axi_write(REG_COMMAND, OP_HOST_INSERT, response);
+      expect_response("HOST_INSERT", response, RESP_OKAY);
+      seq_expected = (seq_expected + 1) % 256;
+      wait_cycles($urandom_range(40, 90));
+      assert_axi_reset();
+      wait_cycles(200);
+      release_axi_reset();
+      wait_idle(status);
+      if (int'(status[23:16]) != seq_expected) fail($sformatf("STATUS after a HOST_INSERT through the AXI reset reads %08h", status));
+      entry = pv_host.data;
+      entry.count = entry.count + 1;
+      mirror_set(pv_host.bank, pv_host.way, pv_host.row[pv_host.way], secded_encode(entry));
+      mirror_set(hv.bank, 2 + hv.lowest_free, hv.row[hv.lowest_free], secded_encode(host_data(pv_host.pid, iid, 18'h2_5A5A)));
+      refresh_all(started, cycle);
+      release_answers();
+      check_word(pv_host.bank, pv_host.way, pv_host.row[pv_host.way], "count after a HOST_INSERT through the AXI reset");
+      for (int slot = 0; slot < 4; slot++) check_word(hv.bank, 2 + slot, hv.row[slot], "slot after a HOST_INSERT through the AXI reset");
+    end
+    check_axi_reset_edge();
 
     // the table and the lookups went on
     populate(4, 4, keys);
@@ -3034,6 +3133,544 @@ module colugo_fib_tb
     check_all_keys(background, "table after the replays");
   endtask
 
+  // reset edges
+
+  // the reset takes effect at edge 2 after the pin falls, so a response launched at edge 0 or 1 still leaves
+  task automatic check_core_reset_edge(int id);
+    int latency;
+    longint sent;
+    longint response_cycle;
+    sender_random = '{1'b0, 1'b0};
+    drain_all_answered("before the reset edges");
+    lookup_and_wait(id, 0);
+    latency = last_latency;
+    for (int edge_index = 0; edge_index < 3; edge_index++) begin
+      send_one(0, id);
+      while (lane_queue[0].size() != 0) wait_cycles(1);
+      sent = -1;
+      for (int t = 0; t < 256; t++) if (tag_busy[t] && tag_key[t] == id) sent = tag_sent[t];
+      response_cycle = sent + latency;
+      while (cycle < response_cycle - 1 - edge_index) wait_cycles(1);
+      inside_cycle();
+      last_response_cycle = -1;
+      assert_core_reset(1);
+      wait_cycles(6);
+      if (edge_index < 2 && last_response_cycle != response_cycle)
+        fail($sformatf("response due at edge %0d after the rst_n fall did not leave (last response in cycle %0d, due in %0d)",
+                       edge_index, last_response_cycle, response_cycle));
+      if (edge_index == 2 && last_response_cycle >= response_cycle)
+        fail($sformatf("response left at edge 2 after the rst_n fall, in cycle %0d", last_response_cycle));
+      finish_core_reset();
+    end
+  endtask
+
+  // idle slave: ready stays high at axi_clk edges 0 and 1 after the fall and is low from edge 2 on
+  task automatic check_axi_reset_edge();
+    int edges;
+    bit ready;
+    for (int trial = 0; trial < 4; trial++) begin
+      axi_edge();
+      axi_edge();
+      if (trial % 2 == 1) wait_cycles(1);
+      inside_cycle();
+      s_axi_aresetn = 1'b0;
+      edges = 0;
+      while (edges < 4) begin
+        @(posedge clk);
+        if (phase_sample) begin
+          @(negedge clk);
+          ready = s_axi_awready && s_axi_wready && s_axi_arready;
+          if (ready != (edges < 2))
+            fail($sformatf("AXI ready signals are %0b at axi_clk edge %0d after the s_axi_aresetn fall, expected %0b", ready,
+                           edges, edges < 2));
+          edges++;
+        end
+      end
+      release_axi_reset();
+      wait_cycles(8);
+    end
+  endtask
+
+  // table sweep
+
+  logic [11:0] sweep_vrf = 12'hACE;
+  logic [63:0] sweep_prefix = '0;
+  int sweep_prefix_keys [$];
+  int sweep_host_keys [$];
+
+  // Every location is read by one probe: prefix misses on both ways of each row, then hosts of one prefix on the four
+  // slots of each row. Only one class meets errors in each half and a bank serves one probe of a class per cycle, so
+  // the ECC counters must equal the mirror's count. The fill writes no clean word, so a word missed by CLEAR_TABLE
+  // always counts.
+  task automatic sweep_keys();
+    logic [11:0] pid;
+    if (sweep_prefix_keys.size() > 0) return;
+    sweep_prefix = prefix_at(sweep_vrf, 0, 200, 201);
+    pid = {3'd0, 1'b0, 8'd200};
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      for (int row = 0; row < 256; row++) begin
+        sweep_prefix_keys.push_back(add_key(sweep_vrf, prefix_at(sweep_vrf, bank, row, row), random64()));
+        sweep_host_keys.push_back(add_key(sweep_vrf, sweep_prefix, iid_at(pid, bank, row, row)));
+      end
+    end
+  endtask
+
+  task automatic sweep_half(int keys [$], string where);
+    logic [31:0] corrected;
+    logic [31:0] uncorrectable;
+    logic [31:0] location_read;
+    logic [1:0] response;
+    axi_write(REG_ECC_CORRECTED, 32'h0, response);
+    axi_write(REG_ECC_UNCORRECTABLE, 32'h0, response);
+    ecc_ce_expected = 0;
+    ecc_ue_expected = 0;
+    foreach (keys[i]) begin
+      count_probe_errors(keys[i]);
+      send_one(i % 2, keys[i]);
+    end
+    drain_all_answered(where);
+    read_reg(REG_ECC_CORRECTED, corrected);
+    read_reg(REG_ECC_UNCORRECTABLE, uncorrectable);
+    read_reg(REG_ECC_LOCATION, location_read);
+    note($sformatf("%s: %0d corrected and %0d uncorrectable reads", where, corrected, uncorrectable));
+    if (int'(corrected) != ecc_ce_expected || int'(uncorrectable) != ecc_ue_expected)
+      fail($sformatf("%s: %0d corrected and %0d uncorrectable reads, expected %0d and %0d (last uncorrectable at bank %0d SRAM %0d row %0d)",
+                     where, corrected, uncorrectable, ecc_ce_expected, ecc_ue_expected, location_read[13:11],
+                     location_read[10:8], location_read[7:0]));
+  endtask
+
+  // the sweep prefix sits in way 0 of bank 0 row 200, with way 1 (row 201) clean, so its own reads count nothing
+  task automatic sweep_table(string where, bit raw_prefix, int rows = 256);
+    int code;
+    int prefix_keys [$];
+    int host_keys [$];
+    logic [11:0] pid;
+    sweep_keys();
+    for (int i = 0; i < sweep_prefix_keys.size(); i++) begin
+      if (i % 256 >= rows) continue;
+      prefix_keys.push_back(sweep_prefix_keys[i]);
+      host_keys.push_back(sweep_host_keys[i]);
+    end
+    if (raw_prefix) begin
+      raw_write(0, 0, 200, secded_encode(prefix_data(sweep_vrf, sweep_prefix, 0)));
+      raw_write(0, 1, 201, '0);
+    end else begin
+      prefix_insert(sweep_vrf, sweep_prefix, code, pid);
+      if (pid != {3'd0, 1'b0, 8'd200}) fail($sformatf("%s: sweep prefix got pid %03h", where, pid));
+    end
+    sweep_half(prefix_keys, {where, ", prefix ways"});
+    sweep_half(host_keys, {where, ", host slots"});
+  endtask
+
+  // power-up
+
+  // a write every three axi_clk cycles, the slave's full rate, driven while the write channel process is idle
+  task automatic quick_write(input logic [15:0] address, input logic [31:0] data, output logic [1:0] response);
+    int waited;
+    s_axi_awaddr = address;
+    s_axi_wdata = data;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_bready = 1'b1;
+    waited = 0;
+    do begin
+      axi_edge();
+      waited++;
+    end while (!(s_awready && s_wready) && waited < axi_timeout);
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    do begin
+      axi_edge();
+      waited++;
+    end while (!s_bvalid && waited < axi_timeout);
+    if (waited >= axi_timeout) fail($sformatf("quick write to %04h got no response", address));
+    response = s_bresp;
+  endtask
+
+  // Rows below FILL_ROWS of all 48 SRAMs get random words that are not clean. The other rows keep their power-up
+  // contents and nothing reads them before CLEAR_TABLE, because a fill of every row takes about 215,000 cycles. A
+  // COMMAND write refused as busy is repeated, and the idle time before each one grows until none is refused.
+  localparam int FILL_ROWS = 48;
+
+  task automatic fill_table();
+    logic [127:0] word;
+    logic [1:0] response;
+    logic [31:0] status;
+    decoded_t decoded;
+    int lane;
+    int refused;
+    int uncorrectable;
+    int valid;
+    int gap;
+    read_seq();
+    gap = 0;
+    axi_edge();
+    word = {$urandom, $urandom, $urandom, $urandom};
+    for (int i = 0; i < 4; i++) quick_write(REG_DATA0 + 16'(4 * i), word[32 * i +: 32], response);
+    refused = 0;
+    uncorrectable = 0;
+    valid = 0;
+    for (int row = 0; row < FILL_ROWS; row++) begin
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        for (int sram = 0; sram < 6; sram++) begin
+          if (word_index(bank, sram, row) % 4 == 0) begin
+            lane = (word_index(bank, sram, row) / 4) % 4;
+            do begin
+              word[32 * lane +: 32] = $urandom;
+              decoded = secded_decode(word);
+            end while (!decoded.ce && !decoded.ue);
+            quick_write(REG_DATA0 + 16'(4 * lane), word[32 * lane +: 32], response);
+            if (response != RESP_OKAY) fail("DATA write during the fill refused");
+          end
+          quick_write(REG_LOCATION, location(bank, sram, row), response);
+          if (response != RESP_OKAY) fail("LOCATION write during the fill refused");
+          repeat (gap) axi_edge();
+          forever begin
+            quick_write(REG_COMMAND, OP_RAW_WRITE, response);
+            if (response == RESP_OKAY) break;
+            refused++;
+            if (gap < 4) gap++;
+            if (response != RESP_SLVERR || refused > 20000) begin
+              fail("RAW_WRITE of the fill not accepted");
+              break;
+            end
+          end
+          seq_expected = (seq_expected + 1) % 256;
+          mirror_set(bank, sram, row, word);
+          decoded = secded_decode(word);
+          if (decoded.ue) uncorrectable++;
+          else if (decoded.data[0]) valid++;
+        end
+      end
+    end
+    wait_idle(status);
+    if (int'(status[23:16]) != seq_expected || status[7:4] != RC_OK)
+      fail($sformatf("STATUS after the fill reads %08h, expected seq %0d", status, seq_expected));
+    note($sformatf("fill: %0d words, %0d uncorrectable, %0d valid, %0d RAW_WRITE commands repeated, %0d idle axi_clk cycles before each",
+                   FILL_ROWS * NUM_BANKS * 6, uncorrectable, valid, refused, gap));
+    forget_shadows();
+  endtask
+
+  // first row of a bank left as it was, found in SRAM 0
+  task automatic first_uncleared_row(input int bank, output int first);
+    logic [127:0] word;
+    logic [1:0] flags;
+    int low;
+    int high;
+    low = 0;
+    high = FILL_ROWS;
+    while (low < high) begin
+      int middle;
+      middle = (low + high) / 2;
+      raw_read(bank, 0, middle, word, flags);
+      if (word == 0) low = middle + 1;
+      else high = middle;
+    end
+    first = low;
+  endtask
+
+  task automatic run_power_up();
+    int keys [$];
+    int code;
+    int aborted;
+    int first [NUM_BANKS];
+    logic [11:0] vrf;
+    logic [11:0] pid;
+    logic [63:0] prefix;
+    logic [63:0] ok_prefix;
+    watchdog_limit = 600000;
+    start_run(0);
+    fill_table();
+
+    // commands on the random words end as the mirror predicts
+    vrf = 12'h1F1;
+    aborted = 0;
+    ok_prefix = '0;
+    for (int i = 0; i < 10; i++) begin
+      prefix = prefix_at(vrf, i % NUM_BANKS, $urandom_range(0, FILL_ROWS - 1), $urandom_range(0, FILL_ROWS - 1));
+      prefix_insert(vrf, prefix, code, pid);
+      if (code == RC_UNCORRECTABLE) aborted++;
+      if (code == RC_OK) ok_prefix = prefix;
+    end
+    if (aborted == 0) fail("no PREFIX_INSERT met an uncorrectable word before CLEAR_TABLE");
+    note($sformatf("before CLEAR_TABLE: %0d of 10 prefix inserts ended with UNCORRECTABLE", aborted));
+    if (ok_prefix != 0) begin
+      pid = pid_of(vrf, ok_prefix);
+      for (int i = 0; i < 4; i++)
+        host_command(OP_HOST_INSERT, vrf, ok_prefix, iid_at(pid, $urandom_range(0, NUM_BANKS - 1), $urandom_range(0, FILL_ROWS - 1),
+                                                         $urandom_range(0, FILL_ROWS - 1)), random_nexthop(), code);
+    end
+
+    // CLEAR_TABLE cut short by a core reset
+    start_clear_table();
+    wait_cycles($urandom_range(150, 450));
+    inside_cycle();
+    assert_core_reset(1);
+    wait_cycles(8);
+    finish_core_reset();
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      first_uncleared_row(bank, first[bank]);
+      for (int row = 0; row < first[bank]; row++) begin
+        for (int sram = 0; sram < 6; sram++) mirror_set(bank, sram, row, '0);
+      end
+      if (first[bank] == 0 || first[bank] == FILL_ROWS || first[bank] < first[0] - 1 || first[bank] > first[0] + 1)
+        fail($sformatf("interrupted CLEAR_TABLE: bank %0d cleared rows 0 to %0d, bank 0 up to %0d", bank,
+                       first[bank] - 1, first[0] - 1));
+    end
+    note($sformatf("interrupted CLEAR_TABLE had cleared %0d rows of bank 0", first[0]));
+    refresh_all(clear_started, cycle);
+    release_answers();
+    sweep_table("after an interrupted CLEAR_TABLE", 1, FILL_ROWS);
+
+    // full clear, inserts, core reset
+    clear_table();
+    sweep_table("after CLEAR_TABLE", 0);
+    populate(16, 4, keys);
+    check_all_keys(keys, "after CLEAR_TABLE");
+    wait_cycles(1);
+    inside_cycle();
+    assert_core_reset(1);
+    wait_cycles(6);
+    finish_core_reset();
+    check_all_keys(keys, "after a core reset");
+    for (int bank = 0; bank < NUM_BANKS; bank++) check_word(bank, bank % 6, 77 + bank, "word after a core reset");
+
+    // both resets together
+    phase_check = 0;
+    wait_cycles(1);
+    inside_cycle();
+    assert_core_reset(1);
+    s_axi_aresetn = 1'b0;
+    wait_cycles(24);
+    s_axi_aresetn = 1'b1;
+    wait_cycles(3);
+    finish_core_reset();
+    wait_cycles(8);
+    phase_check = 1;
+    release_axi_reset();
+    read_seq();
+    check_all_keys(keys, "after both resets");
+  endtask
+
+  // reference count
+
+  task automatic expect_count(logic [11:0] vrf, logic [63:0] prefix, int expected, string what);
+    prefix_view_t pv;
+    prefix_entry_t entry;
+    logic [127:0] word;
+    logic [1:0] flags;
+    pv = prefix_view(vrf, prefix);
+    read_word_command(OP_READ, pv.bank, pv.way, pv.row[pv.way], word, flags);
+    entry = secded_decode(word).data;
+    if (!entry.valid || entry.prefix != prefix || int'(entry.count) != expected)
+      fail($sformatf("%s: prefix entry reads valid %0b count %0d, expected count %0d", what, entry.valid, entry.count,
+                     expected));
+  endtask
+
+  // count read back by READ after every step
+  task automatic check_reference_count(inout int keys [$]);
+    int code;
+    int count;
+    int id;
+    logic [11:0] vrf;
+    logic [11:0] pid;
+    logic [63:0] prefix;
+    logic [63:0] host;
+    logic [63:0] set [5];
+    logic [63:0] other;
+    vrf = 12'h0A1;
+    prefix = prefix_at(vrf, 4, 80, 81);
+    prefix_insert(vrf, prefix, code, pid);
+    check_code("PREFIX_INSERT for the count", code, RC_OK);
+    host = iid_at(pid, 3, 90, 91);
+    id = add_key(vrf, prefix, host);
+    host_insert(vrf, prefix, host, 18'h0_0A01);
+    expect_count(vrf, prefix, 1, "one host");
+    host_insert(vrf, prefix, host, 18'h0_0A02);
+    expect_count(vrf, prefix, 1, "the host inserted again with a new next hop");
+    for (int i = 0; i < 16; i++) send_one(i % 2, id);
+    drain_all_answered("host inserted again");
+    if (current_answer(id) != {1'b1, 18'h0_0A02}) fail("the re-inserted host does not answer its new next hop");
+    host_command(OP_HOST_DELETE, vrf, prefix, host, 18'h0, code);
+    check_code("HOST_DELETE of the only host", code, RC_OK);
+    expect_count(vrf, prefix, 0, "the only host deleted");
+    prefix_delete(vrf, prefix, code);
+    check_code("PREFIX_DELETE at count 0", code, RC_OK);
+
+    // refused and aborted inserts
+    prefix_insert(vrf, prefix, code, pid);
+    for (int i = 0; i < 5; i++) set[i] = iid_at(pid, 3, 92, 93);
+    for (int i = 0; i < 4; i++) host_insert(vrf, prefix, set[i], random_nexthop());
+    expect_count(vrf, prefix, 4, "four hosts in one set");
+    host_insert(vrf, prefix, set[4], random_nexthop(), RC_FULL);
+    expect_count(vrf, prefix, 4, "an insert refused with FULL");
+    other = iid_at(pid, 3, 94, 95);
+    flip_bits(3, 3, 94, 11, 12);
+    host_insert(vrf, prefix, other, random_nexthop(), RC_UNCORRECTABLE);
+    expect_count(vrf, prefix, 4, "an insert aborted on an uncorrectable slot");
+    raw_write(3, 3, 94, '0);
+    host_insert(vrf, prefix, set[0], random_nexthop());
+    expect_count(vrf, prefix, 4, "a host of a full set inserted again");
+
+    // count limit
+    set_count(vrf, prefix, 65535);
+    host_insert(vrf, prefix, other, random_nexthop(), RC_COUNT_LIMIT);
+    expect_count(vrf, prefix, 65535, "a new host refused with COUNT_LIMIT");
+    host_insert(vrf, prefix, set[1], random_nexthop());
+    expect_count(vrf, prefix, 65535, "a present host inserted again at the limit");
+    set_count(vrf, prefix, 4);
+    for (int i = 0; i < 4; i++) begin
+      keys.push_back(add_key(vrf, prefix, set[i]));
+      host_command(OP_HOST_DELETE, vrf, prefix, set[i], 18'h0, code);
+    end
+    expect_count(vrf, prefix, 0, "every host of the set deleted");
+    prefix_delete(vrf, prefix, code);
+    check_code("PREFIX_DELETE after the set", code, RC_OK);
+  endtask
+
+  // host with next hop 5 in slot 0 and in bucket B, then updated, inserted or deleted under lookups
+  task automatic check_duplicated_host(inout int keys [$]);
+    int code;
+    int id;
+    int copy;
+    logic [11:0] vrf;
+    logic [11:0] pid;
+    logic [63:0] prefix;
+    logic [63:0] host;
+    logic [127:0] word;
+    vrf = 12'h0A4;
+    prefix = prefix_at(vrf, 6, 90, 91);
+    prefix_insert(vrf, prefix, code, pid);
+    host = iid_at(pid, 5, 120, 121);
+    id = add_key(vrf, prefix, host);
+    keys.push_back(id);
+    for (int round = 0; round < 3; round++) begin
+      copy = (round == 1) ? 3 : 2;
+      word = secded_encode(host_data(pid, host, 18'd5));
+      raw_write(5, 2, 120, word);
+      raw_write(5, 2 + copy, 121, word);
+      set_count(vrf, prefix, 1);
+      for (int i = 0; i < 16; i++) send_one(i % 2, id);
+      drain_all_answered("duplicated host");
+      random_keys = '{id};
+      sender_random = '{1'b1, 1'b1};
+      if (round == 0) host_command(OP_NEXTHOP_UPDATE, vrf, prefix, host, 18'd9, code);
+      if (round == 1) host_command(OP_HOST_INSERT, vrf, prefix, host, 18'd9, code);
+      if (round == 2) host_command(OP_HOST_DELETE, vrf, prefix, host, 18'h0, code);
+      check_code("command on a duplicated host", code, RC_OK);
+      drain_all_answered("lookups during a command on a duplicated host");
+      for (int i = 0; i < 32; i++) send_one(i % 2, id);
+      drain_all_answered("lookups after a command on a duplicated host");
+      if (current_answer(id) != (round == 2 ? 19'd0 : {1'b1, 18'd9}))
+        fail($sformatf("duplicated host answers %05h after the command", current_answer(id)));
+      check_word(5, 2, 120, "slot 0 copy");
+      check_word(5, 2 + copy, 121, "bucket B copy");
+      check_word(6, 0, 90, "count of the duplicated host");
+      expect_count(vrf, prefix, round == 2 ? 0 : 1, "after a command on a duplicated host");
+    end
+  endtask
+
+  // A core reset between the move and the placement of a one-move HOST_INSERT leaves the moved host in slot 0 and in
+  // bucket B. The reset delay is found by bisection, with the chain restored after every try.
+  task automatic move_outcome(input int bank, input logic [11:0] pid, input logic [63:0] moved, input logic [63:0] fresh,
+                              output int outcome);
+    logic [127:0] word;
+    logic [1:0] flags;
+    host_entry_t head;
+    host_entry_t target;
+    raw_read(bank, 2, 10, word, flags);
+    head = secded_decode(word).data;
+    raw_read(bank, 4, 21, word, flags);
+    target = secded_decode(word).data;
+    if (head.valid && head.iid == fresh) outcome = 3;
+    else if (target.valid && target.iid == moved && head.valid && head.iid == moved) outcome = 2;
+    else outcome = 0;
+  endtask
+
+  task automatic interrupted_move(input logic [11:0] vrf, input logic [63:0] prefix, input logic [63:0] fresh,
+                                  input int delay);
+    logic [1:0] response;
+    hold_answers();
+    set_key(vrf, prefix, fresh, random_nexthop());
+    axi_write(REG_COMMAND, OP_HOST_INSERT, response);
+    expect_response("HOST_INSERT with one move", response, RESP_OKAY);
+    wait_cycles(delay);
+    inside_cycle();
+    assert_core_reset(1);
+    wait_cycles(8);
+    finish_core_reset();
+    release_answers();
+  endtask
+
+  task automatic check_duplicated_by_reset(inout int keys [$]);
+    int code;
+    int count;
+    int low;
+    int high;
+    int outcome;
+    int id;
+    logic [11:0] vrf;
+    logic [11:0] pid;
+    logic [63:0] prefix;
+    logic [63:0] fresh;
+    logic [63:0] moved;
+    logic [127:0] moved_word;
+    logic [127:0] word;
+    prefix_view_t pv;
+    prefix_entry_t prefix_entry;
+    host_entry_t moved_entry;
+    vrf = 12'h0A5;
+    build_chain(vrf, 0, 1, prefix, fresh, keys);
+    pv = prefix_view(vrf, prefix);
+    pid = pv.pid;
+    prefix_entry = pv.data;
+    count = int'(prefix_entry.count);
+    moved_word = mirror.word[word_index(0, 2, 10)];
+    moved_entry = secded_decode(moved_word).data;
+    moved = moved_entry.iid;
+    id = add_key(vrf, prefix, moved);
+    low = 0;
+    high = 400;
+    outcome = 0;
+    while (low < high) begin
+      int middle;
+      middle = (low + high) / 2;
+      interrupted_move(vrf, prefix, fresh, middle);
+      move_outcome(0, pid, moved, fresh, outcome);
+      if (outcome >= 2) high = middle;
+      else low = middle + 1;
+      raw_write(0, 2, 10, moved_word);
+      raw_write(0, 4, 21, '0);
+      set_count(vrf, prefix, count);
+    end
+    interrupted_move(vrf, prefix, fresh, low);
+    move_outcome(0, pid, moved, fresh, outcome);
+    if (outcome != 2) begin
+      fail($sformatf("no core reset left the moved host in both slots (earliest completed move at delay %0d)", low));
+      return;
+    end
+    note($sformatf("a core reset %0d cycles into HOST_INSERT left the moved host in slot 0 and in bucket B", low));
+    resync_word(0, 2, 10, word);
+    resync_word(0, 4, 21, word);
+    resync_word(pv.bank, pv.way, pv.row[pv.way], word);
+    refresh_all(cycle, cycle);
+    for (int i = 0; i < 16; i++) send_one(i % 2, id);
+    drain_all_answered("host duplicated by a core reset");
+    random_keys = '{id};
+    sender_random = '{1'b1, 1'b1};
+    host_command(OP_NEXTHOP_UPDATE, vrf, prefix, moved, 18'd9, code);
+    check_code("NEXTHOP_UPDATE of a host duplicated by a core reset", code, RC_OK);
+    drain_all_answered("lookups during the update of a host duplicated by a core reset");
+    for (int i = 0; i < 32; i++) send_one(i % 2, id);
+    drain_all_answered("lookups after the update of a host duplicated by a core reset");
+    if (current_answer(id) != {1'b1, 18'd9}) fail($sformatf("host duplicated by a core reset answers %05h", current_answer(id)));
+    check_word(0, 2, 10, "slot 0 copy left by a core reset");
+    check_word(0, 4, 21, "bucket B copy left by a core reset");
+    check_word(pv.bank, pv.way, pv.row[pv.way], "count after the update of a host duplicated by a core reset");
+    keys.push_back(id);
+  endtask
+
   // run selection
 
   initial begin
@@ -3052,6 +3689,7 @@ module colugo_fib_tb
       "stale_sender": run_stale_sender();
       "ordering": run_ordering();
       "murphi_cases": run_murphi_cases();
+      "power_up": run_power_up();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
