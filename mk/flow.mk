@@ -126,7 +126,7 @@ TOP_RTL = rtl/fib_pkg.sv rtl/fib_hash_pkg.sv $(sort $(wildcard rtl/common/*.sv))
 TOP_CONFIG = flow/colugo_fib/config.mk constraints/colugo_fib.sdc
 BANK_VIEWS = $(BANK_RESULTS)/fib_bank.lef $(BANK_RESULTS)/fib_bank_slow.lib $(BANK_RESULTS)/fib_bank_fast.lib
 
-.PHONY: top-port-tree-trial top-synth top-floorplan top-gp top-place top-cts top-grt top-route top-final top-views handoff top-report bank-picture
+.PHONY: top-picture top-port-tree-trial top-synth top-floorplan top-gp top-place top-cts top-grt top-route top-final top-views handoff top-report bank-picture
 
 top-synth: bank-views
 	$(call checked_stage,$(TOP_STAMPS)/synth,,$(TOP_RTL) $(TOP_CONFIG) $(BANK_VIEWS),$(TOP_RESULTS)/1_synth.odb,\
@@ -211,6 +211,11 @@ top-report:
 bank-picture:
 	openroad -python flow/write_def.py $(BANK_RESULTS)/$(BANK_STAGE).odb $(BANK_OBJECTS)/$(BANK_STAGE).def
 	$(PYTHON_EXE) flow/snapshot.py $(BANK_OBJECTS)/$(BANK_STAGE).def $(BANK_OBJECTS)/$(BANK_STAGE).png M5 M6 V
+
+# layout picture of the routed top, partitions as their abstracts, cell rails, M8 and M9 straps and vias hidden
+top-picture:
+	SNAPSHOT_LEFS=$(abspath $(BANK_RESULTS)/fib_bank.lef) SNAPSHOT_WIDTH=1800 SNAPSHOT_HEIGHT=640 \
+	  $(PYTHON_EXE) flow/snapshot.py $(TOP_RESULTS)/6_final.def $(TOP_OBJECTS)/6_final.png M1 M2 M8 M9 V
 
 # trial of a clock branch of their own for the port registers, on a copy of the tree database (see runs/top-7.rst)
 TRIAL_RESULTS = $(TOP_WORK)/results/asap7/colugo_fib/porttree

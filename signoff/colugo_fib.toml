@@ -48,3 +48,26 @@ reason = "scan flops are swapped in after floorplan and stitched by location aft
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "every register is a 32-bit word, so the byte offset within a word is ignored as the interface specification states"
+
+# each reset pin passes two flops without asynchronous clear in its own domain, and reaches nothing else
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clocks.u_core_reset_sync.stage1_q"]
+reason = "rst_n is asynchronous at the pin; its two-flop synchronizer in the core domain drives all core logic"
+
+[[crossing]]
+scheme = "reset"
+from = ["s_axi_aresetn"]
+to = ["u_clocks.u_axi_reset_sync.stage1_q"]
+reason = "s_axi_aresetn is asynchronous at the pin; its two-flop synchronizer, clocked by axi_clk, drives all AXI logic"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_15"]
+reason = "the DLLx1 lockup latch where chain 15 passes from the core flops to the AXI flops, as the scan plan requires"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) and SLVERR (10), as the interface specification states, so bit 0 of each response is always 0"
