@@ -127,7 +127,25 @@ counts standard cells without fill, taps included, and utilization adds the six 
      - not read
      - not read
      - not read
+   * - top-6
+     - global route with a 4.32 um south margin (trial on top-5, recorded there)
+     - -696.8 at global route
+     - not read
+     - -47.6
+     - 380, two nets
+     - not routed
+     - not read
+     - not read
+   * - top-7
+     - final, GDS written
+     - -347.4 routed, flow's report (sign-off -70.3); 0.0 at global route after repair, +22.8 placed
+     - -39,604 routed, flow's report
+     - -108 at FF, sign-off (-20.1 after the hold stage)
+     - 0
+     - router 0; sign-off drc unfinished
+     - not read
+     - 72% (with the partitions)
 
-Records: `bank-1 <bank-1.rst>`_, `bank-2 <bank-2.rst>`_, `bank-3 <bank-3.rst>`_, `bank-4 <bank-4.rst>`_, `bank-5 <bank-5.rst>`_, `bank-6 <bank-6.rst>`_, `top-1 <top-1.rst>`_, `top-2 <top-2.rst>`_, `bank-7 <bank-7.rst>`_, `top-3 <top-3.rst>`_, `top-4 <top-4.rst>`_, `top-5 <top-5.rst>`_.
+Records: `bank-1 <bank-1.rst>`_, `bank-2 <bank-2.rst>`_, `bank-3 <bank-3.rst>`_, `bank-4 <bank-4.rst>`_, `bank-5 <bank-5.rst>`_, `bank-6 <bank-6.rst>`_, `top-1 <top-1.rst>`_, `top-2 <top-2.rst>`_, `bank-7 <bank-7.rst>`_, `top-3 <top-3.rst>`_, `top-4 <top-4.rst>`_, `top-5 <top-5.rst>`_ (top-6 inside it), `top-7 <top-7.rst>`_.
 
-Sign-off runs: `signoff-bank-1 <signoff-bank-1.rst>`_, `signoff-bank-2 <signoff-bank-2.rst>`_, `signoff-bank-3 <signoff-bank-3.rst>`_ (SIGNOFF PASS).
+Sign-off runs: `signoff-bank-1 <signoff-bank-1.rst>`_, `signoff-bank-2 <signoff-bank-2.rst>`_, `signoff-bank-3 <signoff-bank-3.rst>`_ (SIGNOFF PASS), `signoff-bank-4 <signoff-bank-4.rst>`_ (SIGNOFF PASS), `signoff-top-1 <signoff-top-1.rst>`_ (first run of the routed top, misses in signoff/pending).

@@ -81,3 +81,37 @@ A trial of hold repair after global routing, one corner a session, followed by g
 session, was stopped: rerouting in the same session stopped on a heap underflow in the router's 3D maze (GRT-0183),
 and the fresh reroute gave -482.1 ps of setup (TNS -136,633 ps) on paths that the repair had closed, the response
 concentrator's pick among them. The flow routes the repaired global routes as they are instead.
+
+Detailed routing and final
+--------------------------
+
+Detailed routing (8 threads) started on these global routes and ended with 0 violations, after 28,684, 4,946, 3,811,
+252, 29, 13, 1, 1 and 0 in its passes (2 hours 8 minutes). Fill, the final report and the GDS merge with the
+partitions' GDS followed (``make top-final``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - flow's final report, slow corner
+     - setup -347.4 ps, TNS -39,604 ps; the worst paths cross from clk registers of the engine to axi_clk registers
+       of the AXI block, whose tree comes out about 300 ps earlier in the flow's view; the response concentrator's
+       pick at -70.3 ps
+   * - sign-off, one corner a session
+     - setup -70.3 ps at SS, hold -136 ps at SS and -108 ps at FF (`signoff-top-1 <signoff-top-1.rst>`_)
+   * - flat timing across the hierarchy (make check-flat-top)
+     - func: setup -104.3 ps at SS (298 endpoints, TNS -7,654.6 ps), hold -134.2 ps at FF (1,018); shift: setup
+       +4,439.5 ps, hold -143.8 ps at FF (422)
+   * - port register skew (make check-skew-top)
+     - 356 port registers, spread 73.4 ps at SS and 62.4 ps at FF, against 30 ps (fails)
+   * - cells, SLVT share (make check-vt-top)
+     - 68,315 standard cells, SLVT 5.1%
+   * - channels (make check-channels)
+     - widest 8.208 um, limit 10 um
+   * - router violations
+     - 0
+
+Open after this run: the clock tree of the top (port registers at the mean arrival and within 30 ps, the AXI
+branch against the core registers), hold on the lookup inputs, the response concentrator's pick, buffering of
+test_mode, the scan ports' functional budget, and the bench's scan_out check on the final netlist.
