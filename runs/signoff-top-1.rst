@@ -7,8 +7,15 @@ mutants (``signoff run signoff/colugo_fib.toml -j 8 --only ...``), and drc alone
 passed in the function run on the same RTL and bench (lines 98.9%, branches 97.9%; mutants 29 of 30 and 18 of 20).
 The drc run was stopped unfinished at the session's end, after 49 of the 583 windows that it cut from the GDS.
 
+The first run ended with::
+
+    SIGNOFF FAIL colugo_fib (not signed off): 15 passed; failed: gatesim, equiv, rtl, structure, crossings, power, ir,
+    slack, clocks, electrical, sdc; not applicable: frozen, antenna, rebuilt, faults; not run: coverage, mutants, drc,
+    record
+
 Passed: lock, size, design, placement, grid, parasitics, corners, lvs (metal and vias traced to the cells' pins; the
-kit has no LVS deck), macros, bench, exceptions, constrained. Not applicable: frozen, rebuilt, antenna.
+kit has no LVS deck), macros, routing, bench, exceptions, constrained, levels, goals. Its figures: 40,570 cells at
+synthesis, 9,539.4 um2 of standard cells, 1,880,800 um of wire, 65,005 timed endpoints.
 
 .. list-table::
    :header-rows: 1
