@@ -109,6 +109,8 @@ partitions' GDS followed (``make top-final``).
      - 68,315 standard cells, SLVT 5.1%
    * - channels (make check-channels)
      - widest 8.208 um, limit 10 um
+   * - scan shift (make check-scan-top, 2 threads)
+     - pass: 16 chains, 55,935 scan flops shifted at 10 ns for 3,752 cycles on the routed netlist
    * - router violations
      - 0
 
