@@ -47,12 +47,14 @@ set_input_delay {*}$axi_outside -min 0 $axi_inputs
 set_output_delay {*}$axi_outside -max $axi_budget $axi_outputs
 set_output_delay {*}$axi_outside -min 0 $axi_outputs
 
-# scan ports, against clk with no budget outside the block
-# They carry data in shift mode only, where the shift constraints time them against scan_clk at 40% of its period.
-# In functional mode scan_en is held low, yet the partition's timing view keeps a setup arc on its scan_in pins, so a
-# 40% budget here would make the flow chase chain wires and the scan_en tree across the die at the core period.
-set_input_delay {*}$core_outside 0 [get_ports {scan_in* scan_en}]
-set_output_delay {*}$core_outside 0 [get_ports scan_out*]
+# scan ports, against clk with 40% of the period outside the block
+# They carry data in shift mode only, where the shift constraints time them against scan_clk, yet the functional
+# budget stands as the specification gives it, so that the chain's ends at the ports stay within reach of a core cycle.
+set scan_budget [expr {0.4 * $clk_period}]
+set_input_delay {*}$core_outside -max $scan_budget [get_ports {scan_in* scan_en}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in* scan_en}]
+set_output_delay {*}$core_outside -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 
 # scan_en is static in functional mode: it changes only in test mode, where the shift constraints time it against
 # scan_clk. Its setup to the scan flops' enables is therefore not a functional path, while its hold and the chain's

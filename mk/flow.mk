@@ -150,15 +150,17 @@ top-place: top-gp
 	  $(TOP_RESULTS)/3_place.odb,\
 	  $(TOP_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
-# From the tree on, the top is repaired one corner a session: the slow corner in the flow's own stages and the fast
-# corner in a hold stage of its own, because a session with both gives axi_clk a latency that mixes them.
+# From the tree on, the top is repaired one corner a session: the slow corner in the flow's own stages and hold in a
+# stage of its own for each corner, because a session with both gives axi_clk a latency that mixes them.
 TOP_LATE = CORNERS=slow
 top-cts: top-place
 	$(call checked_stage,$(TOP_STAMPS)/cts,$(TOP_STAMPS)/place,$(TOP_CONFIG) flow/colugo_fib/pre_cts.tcl flow/post_cts.tcl \
-	  flow/colugo_fib/hold.tcl,$(TOP_RESULTS)/4_cts.odb,\
+	  flow/colugo_fib/post_cts.tcl flow/colugo_fib/port_tree.tcl flow/colugo_fib/hold.tcl,$(TOP_RESULTS)/4_cts.odb,\
 	  $(TOP_FLOW) $(TOP_LATE) do-cts && \
 	  $(TOP_FLOW) CORNERS=fast run RUN_SCRIPT=flow/colugo_fib/hold.tcl RUN_LOG_NAME_STEM=4_2_hold && \
-	  grep -q '^hold: written 4_cts.odb' $(TOP_WORK)/logs/asap7/colugo_fib/$(TOP_VARIANT)/4_2_hold.log)
+	  grep -q '^hold: written 4_cts.odb at fast' $(TOP_WORK)/logs/asap7/colugo_fib/$(TOP_VARIANT)/4_2_hold.log && \
+	  $(TOP_FLOW) CORNERS=slow run RUN_SCRIPT=flow/colugo_fib/hold.tcl RUN_LOG_NAME_STEM=4_3_hold_slow && \
+	  grep -q '^hold: written 4_cts.odb at slow' $(TOP_WORK)/logs/asap7/colugo_fib/$(TOP_VARIANT)/4_3_hold_slow.log)
 
 # global route and repair on its parasitics, judged before detailed routing starts
 # The top's own script sets the global router's layer range so that M7 over the partitions counts (see the script).

@@ -2,10 +2,14 @@ include = ["signoff/colugo_fib.limits.toml", "signoff/colugo_fib.bumps.toml"]
 design = "design.json"
 patience = 4
 
+# the flow's results; -D results=FOLDER judges a kept copy of an earlier run
+[vars]
+results = "build/colugo_fib/results/asap7/colugo_fib/base"
+
 [files]
-synth = "build/colugo_fib/results/asap7/colugo_fib/base/1_2_yosys.v"
-odb = "build/colugo_fib/results/asap7/colugo_fib/base/6_final.odb"
-gds = "build/colugo_fib/results/asap7/colugo_fib/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"

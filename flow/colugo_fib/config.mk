@@ -14,7 +14,8 @@ export SDC_FILE = constraints/colugo_fib.sdc
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+# -nofsm keeps each state register's encoding and names as the RTL has them, for the comparison with the RTL
+export SYNTH_ARGS = -noabc -nofsm
 export ADDITIONAL_LEFS = $(BANK_VIEWS)/fib_bank.lef
 export ADDITIONAL_LIBS = $(BANK_VIEWS)/fib_bank_slow.lib
 export ADDITIONAL_GDS = $(BANK_VIEWS)/6_final.gds
@@ -50,7 +51,7 @@ export PRE_CTS_TCL = flow/colugo_fib/pre_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 25
-export POST_CTS_TCL = flow/post_cts.tcl
+export POST_CTS_TCL = flow/colugo_fib/post_cts.tcl
 
 # routing
 export MIN_ROUTING_LAYER = M2

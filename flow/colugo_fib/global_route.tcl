@@ -23,7 +23,11 @@ report_worst_slack -max -digits 1
 report_tns -digits 0
 
 # repair on global-route parasitics, each change legalized and rerouted
+# test_mode is held by case analysis, and repair skips a constant net, so its wire across the die stays unbuffered
+# (4.69 ns of slew in sign-off, run top-7); the case is lifted while the slew and load limits are repaired
+unset_case_analysis [get_ports test_mode]
 repair_design_helper
+set_case_analysis 0 [get_ports test_mode]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
@@ -33,6 +37,13 @@ repair_timing_helper -setup
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+
+# setup repair can take out hold buffers, so hold is repaired again at this stage's corner
+estimate_parasitics -global_routing
+repair_timing_helper -hold
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_hold.rpt
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1

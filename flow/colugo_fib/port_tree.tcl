@@ -59,15 +59,38 @@ set ys [lsort -integer [lmap entry $registers {lindex [[lindex $entry 0] getLoca
 set middle_x [lindex $xs [expr {[llength $xs] / 2}]]
 set middle_y [lindex $ys [expr {[llength $ys] / 2}]]
 set near {}
+set away {}
 foreach entry $registers {
   lassign [[lindex $entry 0] getLocation] x y
   if {hypot($x - $middle_x, $y - $middle_y) > 60.0 * $units} {
-    utl::warn FLW 965 "port_tree: [[lindex $entry 0] getName] lies away from the other port registers, left on the tree"
+    utl::info FLW 965 "port_tree: [[lindex $entry 0] getName] lies away from the other port registers, moved to a leaf near it"
+    lappend away $entry
   } else {
     lappend near $entry
   }
 }
 set registers $near
+
+# the last flop of each scan chain is a port register too, through the buffers to its scan_out port
+foreach port [get_ports scan_out*] {
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  for {set depth 0} {$depth < 6 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm A] getNet]
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+      lappend away [list $inst $clock_pin]
+    }
+    break
+  }
+}
 
 source /opt/signoff/sdc.tcl
 set target [mean_clock_arrival clk]
@@ -156,33 +179,205 @@ $root setLocation [expr {$sum_x / $leaf_index}] [expr {$sum_y / $leaf_index}]
 $root setPlacementStatus PLACED
 detailed_placement
 
-# root on the tap whose arrival, plus the delay from the tap to the registers, comes nearest the mean; the wire
-# from the tap is buffered, and the delay from the tap measured and the tap chosen again twice
-set path_delay 150.0
-for {set round 0} {$round < 3} {incr round} {
-  set best ""
-  foreach tap $taps {
-    lassign $tap net time
-    set error [expr {abs($time + $path_delay - $target)}]
-    if {$best eq "" || $error < [lindex $best 1]} {
-      set best [list $net $error $time]
+# leaves that come early get a delay buffer at their input, so that the branch's registers close up
+proc leaf_arrivals {registers} {
+  set sums [dict create]
+  set counts [dict create]
+  foreach entry $registers {
+    lassign $entry inst clock_pin
+    set name [[[[$clock_pin getNet] getFirstOutput] getInst] getName]
+    set time [arrival [$inst getName]/[[$clock_pin getMTerm] getName]]
+    if {[dict exists $sums $name]} {
+      set time [expr {$time + [dict get $sums $name]}]
+    }
+    dict set sums $name $time
+    dict incr counts $name
+  }
+  set means [dict create]
+  dict for {name sum} $sums {
+    dict set means $name [expr {$sum / [dict get $counts $name]}]
+  }
+  return $means
+}
+
+# root on the latest tap from which the registers still come no later than the mean, the branch's delay measured and
+# the tap chosen again, the mean measured anew each round. The wire from the tap gets repeaters of its own, which are
+# taken out before the next round, since they would stay on the tap as load.
+proc place_root {block root tap_net repeaters buffer_master} {
+  foreach inst $repeaters {
+    set net [[$inst findITerm Y] getNet]
+    foreach iterm [$inst getITerms] {
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
     }
   }
-  lassign $best tap_net error tap_time
   set input [$root findITerm A]
   if {[$input getNet] ne "NULL"} {
     $input disconnect
   }
-  $input connect $tap_net
+  set units [$block getDbUnitsPerMicron]
+  lassign [[[$tap_net getFirstOutput] getInst] getLocation] x0 y0
+  lassign [$root getLocation] x1 y1
+  set count [expr {int((abs($x1 - $x0) + abs($y1 - $y0)) / (80.0 * $units))}]
+  set added {}
+  set net $tap_net
+  for {set i 1} {$i <= $count} {incr i} {
+    set repeater [odb::dbInst_create $block $buffer_master "port_tree_repeater_[llength $added]"]
+    [$repeater findITerm A] connect $net
+    set net [odb::dbNet_create $block "port_tree_repeater_[llength $added]"]
+    $net setSigType CLOCK
+    [$repeater findITerm Y] connect $net
+    set fraction [expr {double($i) / ($count + 1)}]
+    $repeater setLocation [expr {int($x0 + $fraction * ($x1 - $x0))}] [expr {int($y0 + $fraction * ($y1 - $y0))}]
+    $repeater setPlacementStatus PLACED
+    lappend added $repeater
+  }
+  $input connect $net
+  detailed_placement
   estimate_parasitics -placement
-  repair_clock_nets -max_wire_length 60
+  return $added
+}
+
+proc balance_leaves {block registers delay_master} {
+  set leaf_means [leaf_arrivals $registers]
+  set latest [tcl::mathfunc::max {*}[dict values $leaf_means]]
+  dict for {name time} $leaf_means {
+    if {$latest - $time > 10.0} {
+      set leaf [$block findInst $name]
+      set input [$leaf findITerm A]
+      set upstream [$input getNet]
+      $input disconnect
+      set net [odb::dbNet_create $block ${name}_delay]
+      $net setSigType CLOCK
+      set delay [odb::dbInst_create $block $delay_master ${name}_delay]
+      [$delay findITerm A] connect $upstream
+      [$delay findITerm Y] connect $net
+      $input connect $net
+      lassign [$leaf getLocation] x y
+      $delay setLocation $x $y
+      $delay setPlacementStatus PLACED
+      utl::info FLW 968 [format "port_tree: %s at %.1f ps, %.1f ps before the latest leaf, delayed" $name $time \
+        [expr {$latest - $time}]]
+    }
+  }
   detailed_placement
   estimate_parasitics -placement
   set after [register_arrivals $registers]
-  set path_delay [expr {[mean $after] - $tap_time}]
-  utl::info FLW 963 [format "port_tree: root on %s (%.1f ps), port registers %.1f to %.1f ps, mean %.1f ps" \
-    [$tap_net getName] $tap_time [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after] [mean $after]]
+  utl::info FLW 969 [format "port_tree: leaves balanced, port registers %.1f to %.1f ps, mean %.1f ps" \
+    [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after] [mean $after]]
+  return $after
 }
+
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set repeaters {}
+set path_delay 300.0
+for {set round 0} {$round < 3} {incr round} {
+  set target [mean_clock_arrival clk]
+  set best ""
+  foreach tap $taps {
+    lassign $tap net time
+    if {$time + $path_delay <= $target + 5.0 && ($best eq "" || $time > [lindex $best 1])} {
+      set best [list $net $time]
+    }
+  }
+  if {$best eq ""} {
+    set best [lindex $taps end]
+  }
+  lassign $best tap_net tap_time
+  set repeaters [place_root $block $root $tap_net $repeaters $buffer_master]
+  set after [register_arrivals $registers]
+  if {$round == 0} {
+    set after [balance_leaves $block $registers $delay_master]
+  }
+  set path_delay [expr {[mean $after] - $tap_time}]
+  utl::info FLW 963 [format "port_tree: root on %s (%.1f ps), %d repeaters, port registers %.1f to %.1f ps, mean %.1f ps, target %.1f ps" \
+    [$tap_net getName] $tap_time [llength $repeaters] [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after] \
+    [mean $after] $target]
+}
+
+# delay buffers ahead of the root bring the branch up to the mean
+set target [mean_clock_arrival clk]
+for {set count 0} {$count < 10 && $target - [mean $after] > 6.0} {incr count} {
+  set input [$root findITerm A]
+  set upstream [$input getNet]
+  $input disconnect
+  set net [odb::dbNet_create $block port_tree_delay_$count]
+  $net setSigType CLOCK
+  set delay [odb::dbInst_create $block $delay_master port_tree_delay_buf_$count]
+  [$delay findITerm A] connect $upstream
+  [$delay findITerm Y] connect $net
+  $input connect $net
+  lassign [$root getLocation] x y
+  $delay setLocation $x $y
+  $delay setPlacementStatus PLACED
+  detailed_placement
+  estimate_parasitics -placement
+  set after [register_arrivals $registers]
+  set target [mean_clock_arrival clk]
+  utl::info FLW 967 [format "port_tree: %d delay buffers, port registers %.1f to %.1f ps, mean %.1f ps, target %.1f ps" \
+    [expr {$count + 1}] [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after] [mean $after] $target]
+}
+
+# each register away from the branch goes to the leaf net nearby whose registers come nearest the mean
+proc leaf_nets_near {block inst radius} {
+  lassign [$inst getLocation] x y
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![string match clknet_leaf_* [$net getName]]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] dx dy
+    if {abs($dx - $x) + abs($dy - $y) <= $radius && [llength [$net getITerms]] <= 30} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc sink_mean {net} {
+  set values {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend values [arrival [[$iterm getInst] getName]/CLK]
+    }
+  }
+  if {[llength $values] == 0} {
+    return ""
+  }
+  return [mean $values]
+}
+
+foreach entry $away {
+  lassign $entry inst clock_pin
+  set old_net [$clock_pin getNet]
+  set best ""
+  foreach net [leaf_nets_near $block $inst [expr {120 * $units}]] {
+    set time [sink_mean $net]
+    if {$time ne "" && ($best eq "" || abs($time - $target) < abs([lindex $best 1] - $target))} {
+      set best [list $net $time]
+    }
+  }
+  set old_driver [[$old_net getFirstOutput] getInst]
+  if {$best ne "" && [lindex $best 0] ne $old_net && [string match BUF* [[$old_driver getMaster] getName]]} {
+    $clock_pin disconnect
+    $clock_pin connect [lindex $best 0]
+    estimate_parasitics -placement
+  }
+}
+foreach entry $away {
+  lassign $entry inst clock_pin
+  utl::info FLW 970 [format "port_tree: %s on %s at %.1f ps" [$inst getName] [[$clock_pin getNet] getName] \
+    [arrival [$inst getName]/CLK]]
+}
+set target [mean_clock_arrival clk]
+
 foreach leaf_inst [$block getInsts] {
   if {[string match port_tree_leaf_buf_* [$leaf_inst getName]]} {
     set loads [llength [[[$leaf_inst findITerm Y] getNet] getITerms]]
@@ -190,6 +385,5 @@ foreach leaf_inst [$block getInsts] {
       $loads [arrival [$leaf_inst getName]/Y]]
   }
 }
-set target [mean_clock_arrival clk]
 puts [format "port_tree: %d registers on %d leaf buffers, %.1f to %.1f ps against a mean of %.1f ps" \
   [llength $registers] $leaf_index [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after] $target]

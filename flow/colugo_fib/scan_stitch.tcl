@@ -80,34 +80,44 @@ if {[llength $banks] * $bank_chains != 2 * $chains} {
   utl::error FLW 961 "[llength $banks] banks of $bank_chains chains do not fill $chains chains two at a time"
 }
 
-# each chain: its port, two chains of one bank, its share of the top flops, its port
+# each chain: its port, two chains of one bank (joined in the RTL), its share of the top flops, its port
+proc driver_of {net} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set source ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source $iterm
+      }
+    }
+    if {$source eq ""} {
+      foreach bterm [$net getBTerms] {
+        return [$bterm getName]
+      }
+      return ""
+    }
+    set inst [$source getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return "[$inst getName]/[[$source getMTerm] getName]"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
 set lockups 0
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set in_port [$block findBTerm "scan_in\[$chain\]"]
-  set net [$in_port getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "scan_in_port_$chain"]
-    $in_port connect $net
-  }
   set bank [lindex $banks [expr {$chain / 2}]]
-  lassign [$bank getLocation] x y
-  set head [odb::dbNet_create $block "scan_chain_${chain}_head"]
-  add_cell $block $buffer_master "scan_in_buffer_$chain" [dict create A $net Y $head] $x $y
-  set net $head
-
+  set first_bit [expr {($chain % 2) * 2}]
+  set expected [list "scan_in\[$chain\]" "[$bank getName]/scan_out\[$first_bit\]"]
   foreach segment {0 1} {
-    set bit [expr {($chain % 2) * 2 + $segment}]
-    set in_pin [$bank findITerm "scan_in\[$bit\]"]
-    set tie [$in_pin getNet]
-    $in_pin disconnect
-    if {$tie ne "NULL" && [llength [$tie getITerms]] == 1} {
-      set driver [[lindex [$tie getITerms] 0] getInst]
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $tie
+    set in_pin [$bank findITerm "scan_in\[[expr {$first_bit + $segment}]\]"]
+    set net [$in_pin getNet]
+    set driver [expr {$net eq "NULL" ? "" : [driver_of $net]}]
+    if {$driver ne [lindex $expected $segment]} {
+      utl::error FLW 964 "[$bank getName]/[[$in_pin getMTerm] getName] is driven by '$driver', not [lindex $expected $segment]"
     }
-    $in_pin connect $net
-    set net [output_net $block $bank "scan_out\[$bit\]" "[$bank getName]_scan_out_$bit"]
   }
+  set net [output_net $block $bank "scan_out\[[expr {$first_bit + 1}]\]" "[$bank getName]_scan_out_[expr {$first_bit + 1}]"]
 
   set first [expr {$chain * [llength $flops] / $chains}]
   set last [expr {($chain + 1) * [llength $flops] / $chains - 1}]

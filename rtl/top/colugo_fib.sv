@@ -171,7 +171,9 @@ module colugo_fib
   logic [NUM_BANKS-1:0][ECC_LOC_W-1:0] bank_ecc_ue_loc;
   logic [NUM_BANKS-1:0][3:0] bank_scan_out;
 
-  // chains are stitched after placement
+  // Each top chain enters a partition at scan_in[2b] or scan_in[2b+1] and passes two of its chains in series; the
+  // partition ends are joined here. The top's flops are stitched behind the second partition chain, by location,
+  // after global placement, so scan_out carries the chains' ends only in the layout.
   assign scan_out = '0;
 
   fib_clocks u_clocks (
@@ -432,7 +434,7 @@ module colugo_fib
     .rst_n(bank_rst_n[0]),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(4'b0000),
+    .scan_in({bank_scan_out[0][2], scan_in[1], bank_scan_out[0][0], scan_in[0]}),
     .scan_out(bank_scan_out[0]),
     .pfx_req0_valid(bank_pfx_req_valid[0][0]),
     .pfx_req0_data(bank_pfx_req_data[0][0]),
@@ -468,7 +470,7 @@ module colugo_fib
     .rst_n(bank_rst_n[1]),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(4'b0000),
+    .scan_in({bank_scan_out[1][2], scan_in[3], bank_scan_out[1][0], scan_in[2]}),
     .scan_out(bank_scan_out[1]),
     .pfx_req0_valid(bank_pfx_req_valid[1][0]),
     .pfx_req0_data(bank_pfx_req_data[1][0]),
@@ -504,7 +506,7 @@ module colugo_fib
     .rst_n(bank_rst_n[2]),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(4'b0000),
+    .scan_in({bank_scan_out[2][2], scan_in[5], bank_scan_out[2][0], scan_in[4]}),
     .scan_out(bank_scan_out[2]),
     .pfx_req0_valid(bank_pfx_req_valid[2][0]),
     .pfx_req0_data(bank_pfx_req_data[2][0]),
@@ -540,7 +542,7 @@ module colugo_fib
     .rst_n(bank_rst_n[3]),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(4'b0000),
+    .scan_in({bank_scan_out[3][2], scan_in[7], bank_scan_out[3][0], scan_in[6]}),
     .scan_out(bank_scan_out[3]),
     .pfx_req0_valid(bank_pfx_req_valid[3][0]),
     .pfx_req0_data(bank_pfx_req_data[3][0]),
@@ -576,7 +578,7 @@ module colugo_fib
     .rst_n(bank_rst_n[4]),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(4'b0000),
+    .scan_in({bank_scan_out[4][2], scan_in[9], bank_scan_out[4][0], scan_in[8]}),
     .scan_out(bank_scan_out[4]),
     .pfx_req0_valid(bank_pfx_req_valid[4][0]),
     .pfx_req0_data(bank_pfx_req_data[4][0]),
@@ -612,7 +614,7 @@ module colugo_fib
     .rst_n(bank_rst_n[5]),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(4'b0000),
+    .scan_in({bank_scan_out[5][2], scan_in[11], bank_scan_out[5][0], scan_in[10]}),
     .scan_out(bank_scan_out[5]),
     .pfx_req0_valid(bank_pfx_req_valid[5][0]),
     .pfx_req0_data(bank_pfx_req_data[5][0]),
@@ -648,7 +650,7 @@ module colugo_fib
     .rst_n(bank_rst_n[6]),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(4'b0000),
+    .scan_in({bank_scan_out[6][2], scan_in[13], bank_scan_out[6][0], scan_in[12]}),
     .scan_out(bank_scan_out[6]),
     .pfx_req0_valid(bank_pfx_req_valid[6][0]),
     .pfx_req0_data(bank_pfx_req_data[6][0]),
@@ -684,7 +686,7 @@ module colugo_fib
     .rst_n(bank_rst_n[7]),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(4'b0000),
+    .scan_in({bank_scan_out[7][2], scan_in[15], bank_scan_out[7][0], scan_in[14]}),
     .scan_out(bank_scan_out[7]),
     .pfx_req0_valid(bank_pfx_req_valid[7][0]),
     .pfx_req0_data(bank_pfx_req_data[7][0]),

@@ -139,7 +139,8 @@ module fib_engine
   logic [3:0] pending_q;
   logic [1:0] target_slot_q;
 
-  place_t path_q [MAX_MOVES+1];
+  // one place per value of the 4-bit depth, so that no index of the path store is out of range
+  place_t path_q [16];
   logic [3:0] depth_q;
   logic [2:0] limit_q;
   logic [ROW_W-1:0] child_row_q;
