@@ -39,8 +39,8 @@ held at 0 only while both are in reset.
      - ``axi_clk``
      - 850 ps of 1,886 ps
    * - ``scan_in``, ``scan_out``, ``scan_en``
-     - ``scan_clk``
-     - 4.0 ns of 10 ns
+     - ``scan_clk`` in shift, ``clk`` in functional mode
+     - 4.0 ns of 10 ns, 377 ps of 943 ps
 
 The budgets count from the mean clock arrival at the block's port registers, which lie within 30 ps of each other. The
 chip's clock tree must therefore reach the sender's and receiver's flops at the latency that the block's Liberty gives

@@ -139,8 +139,9 @@ pins named as such. N is 0 or 1.
      - south
      - chain outputs
 
-The AXI port has no AWPROT or ARPROT. In the RTL ``scan_out`` is tied to 0, and ``scan_in`` and ``scan_en`` are unread
-until the chains are stitched.
+The AXI port has no AWPROT or ARPROT. ``scan_out`` is defined in shift mode only. In functional mode it follows the last
+flop of its chain, so it toggles and its value carries no meaning (in the RTL it is tied to 0, since the chains are
+stitched in the layout).
 
 Lookups
 =======

@@ -497,6 +497,14 @@ its own clock gate. It is timed as an output against ``clk``.
 The toggle register is reset only while both synchronized resets are asserted, and is then held at 0. ``axi_clk`` keeps
 its phase and keeps running through a reset of either domain alone, and stops only while both are in reset.
 
+The port budgets count from the mean clock arrival at the registers, so the port registers are put at that arrival.
+After the tree is built, the lookup port registers are moved to a branch of their own, with a leaf buffer over every
+24 registers and a root tapped from the trunk, where the delay to the registers comes nearest the mean. Delay buffers
+ahead of early leaves and of the root tune it. The few port registers away from the west end, and the last flop of
+each scan chain, are moved to the nearby leaf net whose registers come nearest the mean. Hold is then repaired at each
+corner in a session of its own, because an input's delay counts from the mean arrival with no common clock path
+credited, so its hold requirement grows with the latency.
+
 In test mode the divider's gate is held open (its test enable is ``test_mode``), so ``axi_clk`` is the core tree clock.
 Each SRAM's clock is gated by its chip enable behind the same clock-gate wrapper, because the SRAM's Liberty charges
 clock energy on every edge whether or not the SRAM is enabled.
@@ -555,9 +563,12 @@ Test
      - ``scan_clk`` (10 ns), also on ``axi_clk`` through the open divider gate
 
 Flops are replaced by scan flops (SDFH) by an odb script after floorplan, and the chains are stitched by location after
-global placement. In the RTL ``scan_out`` is tied to 0, and ``scan_in`` and ``scan_en`` are unread. Each ``fib_bank``
-has 4 chains (``scan_in[3:0]`` to ``scan_out[3:0]``). The top has 16 chains from ``scan_in[15:0]`` to
-``scan_out[15:0]``, each threading two partition chains and a share of the top's own flops. A DLLx1 lockup latch joins a
+global placement. Each ``fib_bank`` has 4 chains (``scan_in[3:0]`` to ``scan_out[3:0]``), and in its RTL
+``scan_out`` is tied to 0 and ``scan_in`` is unread. The top has 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``,
+each threading two partition chains and a share of the top's own flops. The top's RTL already joins the partition
+ends: chain 2b enters partition b at its ``scan_in[0]`` and continues through ``scan_in[1]``, chain 2b + 1 through
+``scan_in[2]`` and ``scan_in[3]``. The stitch then adds the top's flops behind the partition's second chain. In the top's
+RTL ``scan_out`` is tied to 0, while in the layout it carries the last flop of each chain. A DLLx1 lockup latch joins a
 chain wherever it passes between core and AXI flops, because the two groups are reached through different clock paths.
 The kit's scan flop has only an inverted output, so the chains invert. The shift mode is timed at 10 ns with the scan
 ports at 40% of the period.
@@ -655,8 +666,8 @@ The targets hold at SS (0.63 V, 100 C) with OCV for setup, and also at FF for ho
      - 850 ps input and output delay against ``axi_clk``
      - 45% of 1,886 ps
    * - scan ports
-     - 4.0 ns
-     - 40% of 10 ns
+     - 4.0 ns in shift, 377 ps in functional mode
+     - 40% of 10 ns against ``scan_clk``, and 40% of 943 ps against ``clk``
    * - partition ports
      - 566 ps input and output delay
      - 60% of 943 ps, derived below
