@@ -61,6 +61,12 @@ set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 # own paths stay timed, so that repair still holds the chains in shift.
 set_false_path -setup -from [get_ports scan_en]
 
+# With scan_en held at 0 every scan mux, in the top's flops and in the partitions' (the same SDFH cell), selects its
+# functional input, so scan_in reaches no register in functional mode. The partitions' timing views keep the setup arc
+# of their scan_in pins without that condition, and those pins are clocked about 400 ps before the mean arrival from
+# which the port budget counts. The shift constraints time scan_in against scan_clk, and its hold stays timed here.
+set_false_path -setup -from [get_ports scan_in*]
+
 # asynchronous reset pins, each into the first stage of its synchronizer only
 set core_reset_stage [get_pins u_clocks.u_core_reset_sync.stage1_q*/D]
 set axi_reset_stage [get_pins u_clocks.u_axi_reset_sync.stage1_q*/D]

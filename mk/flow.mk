@@ -150,15 +150,15 @@ top-place: top-gp
 	  $(TOP_RESULTS)/3_place.odb,\
 	  $(TOP_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
-# From the tree on, the top is repaired one corner a session: the slow corner in the flow's own stages and hold in a
-# stage of its own for each corner, because a session with both gives axi_clk a latency that mixes them.
+# From the tree on, the top is repaired at the slow corner in the flow's own stages, and hold in a stage of its own
+# (see flow/colugo_fib/hold.tcl), because a session with both corners gives axi_clk a latency that mixes them.
 TOP_LATE = CORNERS=slow
 top-cts: top-place
 	$(call checked_stage,$(TOP_STAMPS)/cts,$(TOP_STAMPS)/place,$(TOP_CONFIG) flow/colugo_fib/pre_cts.tcl flow/post_cts.tcl \
 	  flow/colugo_fib/post_cts.tcl flow/colugo_fib/port_tree.tcl flow/colugo_fib/hold.tcl,$(TOP_RESULTS)/4_cts.odb,\
 	  $(TOP_FLOW) $(TOP_LATE) do-cts && \
-	  $(TOP_FLOW) CORNERS=fast run RUN_SCRIPT=flow/colugo_fib/hold.tcl RUN_LOG_NAME_STEM=4_2_hold && \
-	  grep -q '^hold: written 4_cts.odb at fast' $(TOP_WORK)/logs/asap7/colugo_fib/$(TOP_VARIANT)/4_2_hold.log && \
+	  $(TOP_FLOW) CORNERS='slow fast' run RUN_SCRIPT=flow/colugo_fib/hold.tcl RUN_LOG_NAME_STEM=4_2_hold && \
+	  grep -q '^hold: written 4_cts.odb at slow fast' $(TOP_WORK)/logs/asap7/colugo_fib/$(TOP_VARIANT)/4_2_hold.log && \
 	  $(TOP_FLOW) CORNERS=slow run RUN_SCRIPT=flow/colugo_fib/hold.tcl RUN_LOG_NAME_STEM=4_3_hold_slow && \
 	  grep -q '^hold: written 4_cts.odb at slow' $(TOP_WORK)/logs/asap7/colugo_fib/$(TOP_VARIANT)/4_3_hold_slow.log)
 

@@ -1,14 +1,32 @@
-# Hold repair of the top after its tree, one corner a session (fast, then slow). With the slow and fast corners
-# loaded together, OpenSTA gives axi_clk, which is generated behind the divider gate, a latency that mixes the two,
-# and hold repair then buffers about 12,000 crossings between axi_clk and clk that no single corner fails. The slow
-# corner needs its own round, because the lookup inputs count from the mean arrival with no common path credited,
-# so their hold misses grow with the latency (-136 ps at SS in sign-off with the fast corner repaired alone).
+# Hold repair of the top after its tree: both corners in one session, so that no hold buffer breaks setup at the other
+# corner, then the slow corner alone. In the first session axi_clk is taken out, because with both corners loaded
+# OpenSTA gives the generated clock behind the divider gate a latency that mixes them, and hold repair then buffers
+# about 12,000 crossings between axi_clk and clk that no single corner fails. Its registers are then clocked by clk
+# through the gate, which times the AXI-to-AXI paths at one core period, more strictly than they are, and leaves the
+# AXI ports without budgets; the second session, with axi_clk, repairs those. Only the second writes the constraints.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 4_cts.odb 4_cts.sdc
+set together [expr {[llength $::env(CORNERS)] > 1}]
+if {$together} {
+  # delete_generated_clock here stops estimate_parasitics (ORD-2018), so the constraints are read without axi_clk
+  set in [open $::env(RESULTS_DIR)/4_cts.sdc]
+  set lines [split [read $in] "\n"]
+  close $in
+  set out [open $::env(RESULTS_DIR)/4_cts_core.sdc w]
+  foreach line $lines {
+    if {![string match *axi_clk* $line]} {
+      puts $out $line
+    }
+  }
+  close $out
+  load_design 4_cts.odb 4_cts_core.sdc
+} else {
+  load_design 4_cts.odb 4_cts.sdc
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 report_worst_slack -min -digits 1
+report_worst_slack -max -digits 1
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
@@ -18,5 +36,7 @@ report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
 
 orfs_write_db $::env(RESULTS_DIR)/4_cts.odb
-orfs_write_sdc $::env(RESULTS_DIR)/4_cts.sdc
+if {!$together} {
+  orfs_write_sdc $::env(RESULTS_DIR)/4_cts.sdc
+}
 puts "hold: written 4_cts.odb at $::env(CORNERS)"

@@ -123,10 +123,31 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set last [expr {($chain + 1) * [llength $flops] / $chains - 1}]
   set share [lrange $flops $first $last]
 
-  # no chain ends on the first stage of a reset synchronizer
-  if {[string match *stage1_q* [[lindex $share end] getName]]} {
-    set share [concat [lrange $share 0 end-2] [lindex $share end] [lindex $share end-1]]
+  # The chain ends on the flop of its last clock domain nearest its scan_out port, so that the port's path is short,
+  # and never on the first stage of a reset synchronizer.
+  set out_port [$block findBTerm "scan_out\[$chain\]"]
+  set port_box [[lindex [$out_port getBPins] 0] getBBox]
+  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+  set last_domain [clock_domain [lindex $share end] $divider]
+  set nearest -1
+  set nearest_distance 0
+  for {set i 0} {$i < [llength $share]} {incr i} {
+    set flop [lindex $share $i]
+    if {[string match *stage1_q* [$flop getName]] || [clock_domain $flop $divider] ne $last_domain} {
+      continue
+    }
+    lassign [$flop getLocation] x y
+    set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+    if {$nearest < 0 || $distance < $nearest_distance} {
+      set nearest $i
+      set nearest_distance $distance
+    }
   }
+  if {$nearest < 0} {
+    utl::error FLW 965 "scan chain $chain: no flop can end it"
+  }
+  set share [concat [lreplace $share $nearest $nearest] [list [lindex $share $nearest]]]
   set domain core
   set previous $bank
   foreach flop $share {
@@ -146,7 +167,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 
   lassign [$previous getLocation] x y
-  set out_port [$block findBTerm "scan_out\[$chain\]"]
   set tie [$out_port getNet]
   if {$tie ne "NULL"} {
     $out_port disconnect
