@@ -146,6 +146,16 @@ counts standard cells without fill, taps included, and utilization adds the six 
      - not read
      - 72% (with the partitions)
 
-Records: `bank-1 <bank-1.rst>`_, `bank-2 <bank-2.rst>`_, `bank-3 <bank-3.rst>`_, `bank-4 <bank-4.rst>`_, `bank-5 <bank-5.rst>`_, `bank-6 <bank-6.rst>`_, `top-1 <top-1.rst>`_, `top-2 <top-2.rst>`_, `bank-7 <bank-7.rst>`_, `top-3 <top-3.rst>`_, `top-4 <top-4.rst>`_, `top-5 <top-5.rst>`_ (top-6 inside it), `top-7 <top-7.rst>`_.
+   * - top-8
+     - global route, stopped (three faults seen at the tree, record)
+     - -464.1 after the hold stage, flow's report (0.0 after the tree's own repair)
+     - -239,783 after the hold stage
+     - +14.2 after the hold stage
+     - not read
+     - not routed
+     - not read
+     - not read
+
+Records: `bank-1 <bank-1.rst>`_, `bank-2 <bank-2.rst>`_, `bank-3 <bank-3.rst>`_, `bank-4 <bank-4.rst>`_, `bank-5 <bank-5.rst>`_, `bank-6 <bank-6.rst>`_, `top-1 <top-1.rst>`_, `top-2 <top-2.rst>`_, `bank-7 <bank-7.rst>`_, `top-3 <top-3.rst>`_, `top-4 <top-4.rst>`_, `top-5 <top-5.rst>`_ (top-6 inside it), `top-7 <top-7.rst>`_, `top-8 <top-8.rst>`_.
 
 Sign-off runs: `signoff-bank-1 <signoff-bank-1.rst>`_, `signoff-bank-2 <signoff-bank-2.rst>`_, `signoff-bank-3 <signoff-bank-3.rst>`_ (SIGNOFF PASS), `signoff-bank-4 <signoff-bank-4.rst>`_ (SIGNOFF PASS), `signoff-top-1 <signoff-top-1.rst>`_ (first run of the routed top, misses in signoff/pending).
