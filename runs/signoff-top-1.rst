@@ -5,7 +5,11 @@ The routed top of `top-7 <top-7.rst>`_ (RTL of commit d024be8, bench of commit c
 bank-7) was given to the sign-off command in both modes, in two runs side by side: every check but drc, coverage and
 mutants (``signoff run signoff/colugo_fib.toml -j 8 --only ...``), and drc alone (``-j 3``). Coverage and mutants had
 passed in the function run on the same RTL and bench (lines 98.9%, branches 97.9%; mutants 29 of 30 and 18 of 20).
-The drc run was stopped unfinished at the session's end, after 49 of the 583 windows that it cut from the GDS.
+The drc run was stopped unfinished at the session's end, after 49 of the 583 windows that it cut from the GDS. It was
+run again on a kept copy of top-7's results (``signoff run signoff/colugo_fib.toml -j 6 --only drc -D
+results=...``, 3,836 s): the deck ran on 583 of the die's 2,912 windows and found no marker outside the 20 rules that
+stock blocks break too (506,149 markers in those, not judged), so drc fails only on its pending row, which is now
+removed.
 
 The first run ended with::
 
