@@ -18,7 +18,7 @@ CHECK_SLOW_LIBS = $(strip $(call check_libs,SS))
 CHECK_FAST_LIBS = $(strip $(call check_libs,FF))
 
 OWN_CHECKS = check-scan-bank check-scan-top check-vt-bank check-vt-top check-skew-bank check-skew-top \
-	check-flat-bank check-flat-top check-channels check-ir-copies
+	check-flat-bank check-flat-top check-channels check-ir-copies check-rtl-cones
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -87,3 +87,14 @@ check-flat-top:
 # plain channels between the partitions
 check-channels:
 	openroad -python scripts/check_channels.py --odb $(CHECK_TOP_ODB)
+
+# registers that sign-off's RTL comparison leaves undecided, from its list of points
+CHECK_RTL_NETLIST ?= $(CHECK_TOP_RESULTS)/6_final.v
+CHECK_RTL_POINTS ?= build/signoff/colugo_fib/rtl/points.txt
+CHECK_RTL_SOURCES ?= .
+CHECK_RTL_OUT ?= $(CHECKS_BUILD)/rtl_cones
+
+check-rtl-cones:
+	$(PYTHON) scripts/check_rtl_cones.py --netlist $(CHECK_RTL_NETLIST) --points $(CHECK_RTL_POINTS) \
+	  --rtl-root $(CHECK_RTL_SOURCES) --libs "$(CHECK_SLOW_LIBS)" --bank-lib $(CHECK_BANK_RESULTS)/fib_bank_slow.lib \
+	  --out $(CHECK_RTL_OUT) --threads $(CHECK_THREADS)
