@@ -461,11 +461,12 @@ module colugo_fib_tb
 
   // outputs are sampled after the drive point and at the falling edge, and a reset pin changed inside a cycle moves
   // between the two
-  localparam int OUTPUT_BITS = 116;
+  localparam int OUTPUT_BITS = 100;
   logic [OUTPUT_BITS-1:0] outputs_early = '0;
 
+  // scan_out is left out, because in the layout it carries the last flop of each chain and has no value in func mode
   function automatic logic [OUTPUT_BITS-1:0] port_outputs();
-    return {scan_out, axi_clk_phase, req_credit[0], req_credit[1], rsp_valid[0], rsp_tag[0], rsp_hit[0], rsp_nexthop[0],
+    return {axi_clk_phase, req_credit[0], req_credit[1], rsp_valid[0], rsp_tag[0], rsp_hit[0], rsp_nexthop[0],
             rsp_valid[1], rsp_tag[1], rsp_hit[1], rsp_nexthop[1], s_axi_awready, s_axi_wready, s_axi_bvalid,
             s_axi_bresp, s_axi_arready, s_axi_rvalid, s_axi_rdata, s_axi_rresp};
   endfunction
@@ -474,7 +475,7 @@ module colugo_fib_tb
     logic [39:0] axi_outputs;
 
     if (cycle > 2 && port_outputs() != outputs_early)
-      fail($sformatf("outputs changed inside cycle %0d, away from the clk edges (%029h -> %029h)", cycle,
+      fail($sformatf("outputs changed inside cycle %0d, away from the clk edges (%025h -> %025h)", cycle,
                      outputs_early, port_outputs()));
     begin
       bit core_reset_n;
@@ -520,8 +521,6 @@ module colugo_fib_tb
     s_rvalid = s_axi_rvalid;
     s_rdata = s_axi_rdata;
     s_rresp = s_axi_rresp;
-
-    if (axi_output_check && scan_out != 0) fail($sformatf("scan_out is %04h, not 0", scan_out));
 
     for (int lane = 0; lane < 2; lane++) begin
       if (req_credit[lane]) begin
