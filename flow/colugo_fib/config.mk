@@ -33,7 +33,10 @@ export FLOORPLAN_NUMBERS = $(TOP_OBJECTS)/floorplan.tcl
 export FOOTPRINT_TCL = flow/colugo_fib/pins.tcl
 export MACRO_PLACEMENT_TCL = flow/colugo_fib/banks.tcl
 export MACRO_ROWS_HALO_X = 1.08
-export MACRO_ROWS_HALO_Y = 1.08
+# rows start one row beyond the grid's halo round the partitions: a rail on the halo's edge gets almost no via to
+# the M5 straps (19 against 505 on the other rails), which left the first spine row above each lower partition and
+# the last below each upper one fed along their rails (VSS 25.6% at the workload, run top-7)
+export MACRO_ROWS_HALO_Y = 1.35
 export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
 export PDN_TCL = flow/colugo_fib/grid.tcl
 
