@@ -43,18 +43,31 @@ proc span {values} {
     [mean $values]]
 }
 
-# a register's clock pin, when a tree buffer drives it
+# A register's clock pin, when only tree buffers lie between it and the clock mux. A register behind a clock gate
+# (an entry gate, or the divider's gate of the AXI domain) stays where it is, since a branch of clk would drop its
+# gate's enable.
 proc tree_clocked {inst} {
   set clock_pin [$inst findITerm CLK]
   if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
     return ""
   }
-  set driver [clock_driver $clock_pin]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    utl::warn FLW 960 "port_tree: [$inst getName] is not clocked from a tree buffer, left on the tree"
-    return ""
+  set pin $clock_pin
+  for {set level 0} {$level < 64} {incr level} {
+    set driver [clock_driver $pin]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set driver_inst [$driver getInst]
+    if {[string match *u_clocks.u_clock_mux.u_mux [$driver_inst getName]]} {
+      return [list $inst $clock_pin]
+    }
+    if {![string match BUF* [[$driver_inst getMaster] getName]]} {
+      break
+    }
+    set pin [$driver_inst findITerm A]
   }
-  return [list $inst $clock_pin]
+  utl::warn FLW 960 "port_tree: [$inst getName] is not clocked through tree buffers from the clock mux, left on the tree"
+  return ""
 }
 
 # tree nets from a register's leaf up to the clock mux, each with its driver's arrival
