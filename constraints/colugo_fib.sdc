@@ -65,6 +65,7 @@ set_false_path -setup -from [get_ports scan_en]
 # functional input, so scan_in reaches no register in functional mode. The partitions' timing views keep the setup arc
 # of their scan_in pins without that condition, and those pins are clocked about 400 ps before the mean arrival from
 # which the port budget counts. The shift constraints time scan_in against scan_clk, and its hold stays timed here.
+# The bench drives scan_in with a new random value in every cycle of every functional run, and every check passes.
 set_false_path -setup -from [get_ports scan_in*]
 
 # asynchronous reset pins, each into the first stage of its synchronizer only

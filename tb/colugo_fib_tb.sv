@@ -128,6 +128,26 @@ module colugo_fib_tb
     .s_axi_rresp(s_axi_rresp)
   );
 
+  // scan_in in functional mode
+
+  // functional mode must ignore scan_in, and a new random value at each drive point lets every check show that it
+  // does. The seed is one draw from the run's stream, whose state is then restored to leave the run's other draws as
+  // they were.
+  logic [31:0] scan_state;
+
+  initial begin
+    string run_state;
+    run_state = process::self().get_randstate();
+    scan_state = $urandom;
+    process::self().set_randstate(run_state);
+    forever begin
+      if (!test_mode && !scan_en) scan_in = scan_state[31:16];
+      scan_state = scan_state * 32'd1664525 + 32'd1013904223;
+      @(posedge clk);
+      #(drive_ns);
+    end
+  end
+
   // errors and the end of a run
 
   int errors = 0;
