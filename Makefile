@@ -1,8 +1,10 @@
 PYTHON ?= python3
 SIGNOFF ?= signoff
 JOBS ?= 8
+BANK_SIGNOFF_JOBS ?= 4
 
-.PHONY: all help hash hash-check model-test bench fourstate ci ci-function ci-physical ci-early signoff clean
+.PHONY: all help hash hash-check model-test bench fourstate ci ci-function ci-physical ci-early signoff signoff-bank \
+	signoff-top clean
 
 all: help
 
@@ -49,11 +51,16 @@ ci-early: ci-place bank-views top-synth
 	$(SIGNOFF) run signoff/colugo_fib.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/ci-early-colugo_fib
 
 # both levels from a clean checkout to GDS, then the sign-off command at each level and the own checks
-signoff: bank-final bank-views top-final
-	$(SIGNOFF) run signoff/fib_bank.toml -j $(JOBS) --out build/signoff/fib_bank
+# (make -j 2 signoff runs the partition's sign-off beside the top's flow)
+signoff: signoff-bank signoff-top
+	$(MAKE) --no-print-directory own-checks
+
+signoff-bank: bank-final bank-views
+	$(SIGNOFF) run signoff/fib_bank.toml -j $(BANK_SIGNOFF_JOBS) --out build/signoff/fib_bank
+
+signoff-top: top-final
 	$(MAKE) --no-print-directory bumps
 	$(SIGNOFF) run signoff/colugo_fib.toml -j $(JOBS) --out build/signoff/colugo_fib
-	$(MAKE) --no-print-directory own-checks
 
 clean:
 	rm -rf build/*

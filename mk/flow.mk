@@ -1,4 +1,6 @@
-ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
+# The flow's own steps run one after another (-j1) even where this make runs with -j, since the flow's goals on one
+# command line depend on each other through their files only.
+ORFS_MAKE = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile
 
 # the platform sets its own list, and only a command-line value wins over it
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
