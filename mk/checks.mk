@@ -17,7 +17,7 @@ check_libs = $(foreach vt,RVT LVT SLVT,\
 CHECK_SLOW_LIBS = $(strip $(call check_libs,SS))
 CHECK_FAST_LIBS = $(strip $(call check_libs,FF))
 
-OWN_CHECKS = check-scan-bank check-scan-top check-vt-bank check-vt-top check-skew-bank check-skew-top \
+OWN_CHECKS = bank-check check-scan-bank check-scan-top check-vt-bank check-vt-top check-skew-bank check-skew-top \
 	check-flat-bank check-flat-top check-channels check-ir-copies check-rtl-cones
 
 .PHONY: own-checks $(OWN_CHECKS)

@@ -228,3 +228,14 @@ top-port-tree-trial:
 	$(ORFS_MAKE) DESIGN_CONFIG=flow/colugo_fib/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=porttree NUM_CORES=2 \
 	  DONT_USE_CELLS='$(FLOW_DONT_USE)' CORNERS=slow run RUN_SCRIPT=flow/colugo_fib/port_tree_trial.tcl \
 	  RUN_LOG_NAME_STEM=port_tree
+
+# trial of delay buffers ahead of the lookup input registers that hold repair leaves below its margin, on a copy of
+# the top's global-route database, at the corners of HOLD_TRIAL_CORNERS
+HOLD_TRIAL_RESULTS = $(TOP_WORK)/results/asap7/colugo_fib/holdports
+HOLD_TRIAL_CORNERS ?= slow fast
+.PHONY: top-hold-trial
+top-hold-trial:
+	mkdir -p $(HOLD_TRIAL_RESULTS) && cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(HOLD_TRIAL_RESULTS)/
+	$(ORFS_MAKE) DESIGN_CONFIG=flow/colugo_fib/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=holdports NUM_CORES=2 \
+	  DONT_USE_CELLS='$(FLOW_DONT_USE)' CORNERS='$(HOLD_TRIAL_CORNERS)' run RUN_SCRIPT=flow/colugo_fib/hold_ports_trial.tcl \
+	  RUN_LOG_NAME_STEM=hold_ports
