@@ -22,28 +22,36 @@ proc worst {pin kind} {
   return [get_property [lindex $paths 0] slack]
 }
 
-# the misses before any change, with their worst setup slack beside them
-set misses [find_timing_paths -from $inputs -path_delay min -slack_max $hold_margin -group_path_count 5000 \
-  -endpoint_path_count 1 -sort_by_slack]
+# the misses before any change, with their worst setup slack beside them; the names are taken first, since a path
+# object does not outlive the next timing search
+set misses {}
+foreach path [find_timing_paths -from $inputs -path_delay min -slack_max $hold_margin -group_path_count 5000 \
+    -endpoint_path_count 1 -sort_by_slack] {
+  lappend misses [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
 puts "hold_ports: [llength $misses] register pins below the hold margin from the lookup inputs"
-set shown 0
-foreach path $misses {
-  set pin [get_property $path endpoint]
-  if {$shown < 20} {
-    puts [format "hold_ports: before %-40s hold %7.1f setup %7.1f" [get_full_name $pin] \
-      [get_property $path slack] [worst $pin max]]
+set negative 0
+foreach miss $misses {
+  if {[lindex $miss 1] < 0} {
+    incr negative
   }
-  incr shown
+}
+puts "hold_ports: $negative of them below 0"
+foreach miss [lrange $misses 0 19] {
+  lassign $miss name slack
+  puts [format "hold_ports: before %-40s hold %7.1f setup %7.1f" $name $slack [worst [get_pins $name] max]]
 }
 report_checks -from $inputs -path_delay min -format full_clock_expanded -fields {slew cap input} -digits 1
 report_checks -from $inputs -path_delay max -format full_clock_expanded -digits 1
 
+# insert_buffer legalizes each new cell through the detailed placer, which a legalization first sets up
+detailed_placement
 set inserted 0
 set stopped_setup 0
 set index 0
-foreach path $misses {
-  set pin [get_property $path endpoint]
-  set name [get_full_name $pin]
+foreach miss $misses {
+  set name [lindex $miss 0]
+  set pin [get_pins $name]
   for {set n 0} {$n < $max_per_pin} {incr n} {
     set hold [worst $pin min]
     if {$hold >= $hold_margin} {
@@ -54,7 +62,7 @@ foreach path $misses {
       incr stopped_setup
       break
     }
-    set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
+    set inst [sta::sta_to_db_inst [$pin instance]]
     set box [$inst getBBox]
     set x [ord::dbu_to_microns [$box xMin]]
     set y [ord::dbu_to_microns [$box yMin]]
@@ -68,10 +76,14 @@ foreach path $misses {
 puts "hold_ports: $inserted delay buffers ($delay_cell) inserted, $stopped_setup pins stopped by setup"
 detailed_placement
 estimate_parasitics -global_routing
+set after {}
 foreach path [find_timing_paths -from $inputs -path_delay min -group_path_count 10 -endpoint_path_count 1 \
     -sort_by_slack] {
-  puts [format "hold_ports: after %-40s hold %7.1f setup %7.1f" [get_full_name [get_property $path endpoint]] \
-    [get_property $path slack] [worst [get_property $path endpoint] max]]
+  lappend after [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
+foreach miss $after {
+  lassign $miss name slack
+  puts [format "hold_ports: after %-40s hold %7.1f setup %7.1f" $name $slack [worst [get_pins $name] max]]
 }
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
