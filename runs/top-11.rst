@@ -1,0 +1,69 @@
+top-11: colugo_fib from an empty build folder, the first full ``make signoff``
+============================================================================
+
+The top was built from synthesis to GDS under ``make -j 2 signoff`` (``TOP_CORES=12``), on an empty build folder with
+the files of commit eeaabea, beside the partition's sign-off run. It is the first routed top with the spine's row halo
+of commit 13d24dd, the clock branches of commit 4c16053 and the scan port budgets; the partition views are those of
+`bank-8 <bank-8.rst>`_. RTL of commit 26b6311.
+
+Synthesis to the tree
+---------------------
+
+Synthesis gave 40,820 cells of the top's own. Global placement took 33 minutes: its routability loop stopped after 22
+passes at a weighted congestion of 1.06, above its target, and kept the best pass. The repair after placement left
+setup at -47.0 ps (TNS -66.5 ps, three endpoints, the worst ``scan_out[0]``).
+
+After the tree the first clock branch put the 352 west-end port registers at 873.4 to 889.2 ps (mean 878.0 ps) and
+the second the 12 other port registers at 869.2 to 885.1 ps, against a mean of 871.5 ps over all registers (the flow's
+slow-corner estimate), so the branches sit within 18 ps of the mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after
+     - setup WNS, SS
+     - hold WNS
+     - hold buffers
+   * - the tree and its repair (slow corner)
+     - -20.8 ps
+     - -9.8 ps at SS
+     - 11,624
+   * - hold, both corners, without axi_clk
+     - -154.5 ps before, -154.6 ps after
+     - -196.1 ps before, -80.3 ps after
+     - 5,943
+   * - hold, slow corner, with axi_clk
+     - -154.6 ps
+     - -8.7 ps at SS
+     - 66
+   * - global routing, before repair
+     - -126.1 ps, TNS -33,753 ps
+     -
+     -
+   * - global routing, after repair
+     - -20.4 ps, TNS -20 ps
+     - -8.5 ps at SS (``in_dst``)
+     - 111
+
+Global routing ended with no overflow on any layer (20.7% of the resources used, M7 at 2.8%, 1,967,824 um of wire).
+The repair after it removed 62 buffers and inserted 38 (repair_design 471 s, setup 370 s, hold 146 s). Design area
+202,553 um2, 72% of the core with the partitions. The first hold session at both corners needed 5,943 hold buffers
+where top-10 needed 93; the cause was not traced in this run.
+
+Detailed routing
+----------------
+
+Detailed routing started at 15:31 UTC at 12 threads. Its first pass took 52 minutes and left 27,385 violations (top-7:
+28,684 after its first pass, at 8 threads); the second pass was at 30% with 21,007 violations after 21 minutes when
+this record was written. The final stage, the top's sign-off run and the own checks on it follow in the same
+``make -j 2 signoff``.
+
+Trial on the global-route database
+----------------------------------
+
+``make top-hold-trial`` loaded a copy of 5_1_grt.odb with both corners (2 threads) and read 296 lookup input register
+pins below the 15 ps hold margin, 230 of them below 0; the worst, ``g_lane[1].u_request_lane.in_dst[21]``, at -12.4 ps
+with 52.8 ps of setup slack, and the next twenty between -11.8 and -9.4 ps, each with 48 to 52 ps of setup slack. So a
+delay of about 25 ps ahead of each of these pins fits both checks. Its loop, which inserts one buffer at a time and
+estimates the parasitics again after each, was stopped unfinished after 75 minutes; the first two attempts crashed on
+path objects kept across timing searches and on the detailed placer not yet set up, both fixed in the script.
