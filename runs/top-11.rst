@@ -65,5 +65,5 @@ Trial on the global-route database
 pins below the 15 ps hold margin, 230 of them below 0; the worst, ``g_lane[1].u_request_lane.in_dst[21]``, at -12.4 ps
 with 52.8 ps of setup slack, and the next twenty between -11.8 and -9.4 ps, each with 48 to 52 ps of setup slack. So a
 delay of about 25 ps ahead of each of these pins fits both checks. Its loop, which inserts one buffer at a time and
-estimates the parasitics again after each, was stopped unfinished after 75 minutes; the first two attempts crashed on
+estimates the parasitics again after each, was stopped unfinished after about an hour; the first two attempts crashed on
 path objects kept across timing searches and on the detailed placer not yet set up, both fixed in the script.
