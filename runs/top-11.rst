@@ -48,7 +48,9 @@ slow-corner estimate), so the branches sit within 18 ps of the mean.
 Global routing ended with no overflow on any layer (20.7% of the resources used, M7 at 2.8%, 1,967,824 um of wire).
 The repair after it removed 62 buffers and inserted 38 (repair_design 471 s, setup 370 s, hold 146 s). Design area
 202,553 um2, 72% of the core with the partitions. The first hold session at both corners needed 5,943 hold buffers
-where top-10 needed 93; the cause was not traced in this run.
+where top-10 needed 93. Its log names the AXI registers behind the divider gate as the worst endpoints
+(``u_ctrl.u_registers.key_data``, then ``u_ctrl.u_slave.s_axi_rdata``; -196.1 ps, TNS -174,982 ps before repair), which
+that session clocks by clk through the gate; why they miss by so much more than in top-10 was not traced.
 
 Detailed routing
 ----------------
