@@ -187,12 +187,12 @@ counts standard cells without fill, taps included, and utilization adds the six 
      - 55%
 
    * - top-11
-     - detailed route, running (27,385 violations after the first pass)
-     - -20.4 at global route after repair (-20.8 after the tree)
-     - -20 at global route after repair
-     - -8.5 at SS at global route
+     - final, GDS written (empty build folder)
+     - -349.9 routed, flow's two-corner report; -20.4 at global route after repair
+     - -53,404 routed, flow's report; -20 at global route
+     - -8.5 at SS at global route; -294.3 at FF routed, flow's report (axi_clk latency mixed)
      - 0
-     - not finished
+     - router 0
      - 202,553 design area
      - 72% (with the partitions)
 

@@ -52,13 +52,28 @@ where top-10 needed 93. Its log names the AXI registers behind the divider gate 
 (``u_ctrl.u_registers.key_data``, then ``u_ctrl.u_slave.s_axi_rdata``; -196.1 ps, TNS -174,982 ps before repair), which
 that session clocks by clk through the gate; why they miss by so much more than in top-10 was not traced.
 
-Detailed routing
-----------------
+Detailed routing and final stage
+--------------------------------
 
-Detailed routing started at 15:31 UTC at 12 threads. Its first pass took 52 minutes and left 27,385 violations (top-7:
-28,684 after its first pass, at 8 threads); the second pass was at 30% with 21,007 violations after 21 minutes when
-this record was written. The final stage, the top's sign-off run and the own checks on it follow in the same
-``make -j 2 signoff``.
+Detailed routing started at 15:31 UTC at 12 threads and took 3 h 16 min. Its passes left 27,385, 4,839, 3,783, 239,
+14, 1, 1 and 0 violations (the first pass alone 52 minutes; top-7: 28,684 to 0 in 2 h 8 min at 8 threads), with
+1,848,553 um of wire and 767,797 vias. ``make top-final`` then wrote the fill, the final report and the GDS merged with
+the partitions' GDS by 19:12 UTC.
+
+The flow's final report (both corners in one session) reads setup -349.9 ps, TNS -53,404 ps, 623 setup and 1,751 hold
+violations and 166 pins over the slew limit. Its worst setup and hold paths run between the engine's clk registers and
+the AXI registers behind the divider gate (``u_ctrl.u_engine.done`` to ``u_ctrl.u_registers.result_code_q[0]``,
+``key_data[75]`` to ``u_ctrl.u_engine.done_read_data[75]``, hold -294.3 ps at the fast corner), where a session with
+both corners gives axi_clk a latency that mixes them, as in top-7; sign-off times each corner alone. The slew misses
+are on routed wires (``wire55653/A`` 531.2 ps against 320 ps, output port buffers), which the partition's repair stage
+after routing handles and the top's flow does not have yet. Design area 202,553 um2, 72% of the core with the
+partitions; 83,340 standard cells without fill (top-7: 68,315), the increase being mostly hold buffers (11,624 + 5,943
++ 66 + 111 in the stages above).
+
+The layout picture (runs/colugo_fib.png, ``make top-picture``) is this run's routed top, cell rails, M8 and M9 straps
+and vias hidden, the partitions drawn as their abstracts.
+
+The top's sign-off run, signoff-top-2, started at 19:12 UTC in the same ``make -j 2 signoff``.
 
 Trial on the global-route database
 ----------------------------------
