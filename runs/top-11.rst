@@ -67,11 +67,15 @@ the AXI registers behind the divider gate (``u_ctrl.u_engine.done`` to ``u_ctrl.
 both corners gives axi_clk a latency that mixes them, as in top-7; sign-off times each corner alone. The slew misses
 are on routed wires (``wire55653/A`` 531.2 ps against 320 ps, output port buffers), which the partition's repair stage
 after routing handles and the top's flow does not have yet. Design area 202,553 um2, 72% of the core with the
-partitions; 83,340 standard cells without fill (top-7: 68,315), the increase being mostly hold buffers (11,624 + 5,943
+partitions; 71,592 standard cells as ``make check-vt-top`` counts them (top-7: 68,315; 83,340 instances without
+fill, taps included), the increase being mostly hold buffers (11,624 + 5,943
 + 66 + 111 in the stages above).
 
 The layout picture (runs/colugo_fib.png, ``make top-picture``) is this run's routed top, cell rails, M8 and M9 straps
 and vias hidden, the partitions drawn as their abstracts.
+
+Own checks on the routed top: ``make check-channels`` passes (widest channel 8.208 um, limit 10 um) and ``make
+check-vt-top`` passes (SLVT 4.0% of 71,592 standard cells: LVT 22,552, RVT 46,154, SLVT 2,886; limit 35%).
 
 The top's sign-off run, signoff-top-2, started at 19:12 UTC in the same ``make -j 2 signoff``.
 
