@@ -3,11 +3,10 @@ signoff-top-2: first sign-off of the top built from an empty build folder (parti
 
 ``make -j 2 signoff`` started ``signoff run signoff/colugo_fib.toml -j 13`` on the routed top of `top-11 <top-11.rst>`_
 (files of commit eeaabea, RTL of commit 26b6311, partition views of bank-8) at 19:12 UTC, after ``make bumps`` wrote the
-same bump map as before. The checks below had ended by 19:41 UTC, when this record was written; the rest (drc,
-gatesim, mutants, power, ir, equiv, rtl, structure, crossings, clocks, sdc, exceptions, constrained, routing, size of
-the record) had not, so the run has no verdict here and the top's row of the record is not written.
+same bump map as before. The checks below had ended by 20:10 UTC, when this record was written; the rest (drc,
+gatesim, mutants, power, ir, equiv, rtl, structure, crossings, routing, size, record) had not, so the run has no verdict here and the top's row of the record is not written.
 
-Passed: lock, design, placement, grid, bench (16 of 16), macros, coverage, corners, lvs (metal and vias traced to the
+Passed: lock, design, placement, grid, bench (16 of 16), macros, coverage, corners, exceptions, constrained, sdc, lvs (metal and vias traced to the
 cells' pins; the kit has no LVS deck). Not applicable: antenna (the kit has no antenna rules).
 
 .. list-table::
@@ -27,6 +26,11 @@ cells' pins; the kit has no LVS deck). Not applicable: antenna (the kit has no a
      - open, 7 of 13 items
      - 166 pins over the slew limit at SS (417 on top-7), 39 at TT, 38 at FF, worst 531.2 ps at ``wire55653/A``
        against 320 ps: routed wires and output port buffers. The test_mode net of top-7 is no longer among them.
+   * - clocks
+     - open, 8 of 13 items
+     - port registers up to 160.3 ps from the mean arrival at SS (limit 47.15 ps), 366 of 370 over: they arrive at
+       about 0.65 ns against a mean of 0.81 ns over all registers, so on the routed top the clock branches are early,
+       where the flow's placement estimate put them at the mean; clock slew 81.1 ps at TT on ``scan_lockup_15/CLK``
    * - parasitics
      - failed, 0 of 3 items
      - 14 of 73,632 loaded nets have no or partial parasitics at each corner, the repeater nets of the far clock
