@@ -239,3 +239,17 @@ top-hold-trial:
 	$(ORFS_MAKE) DESIGN_CONFIG=flow/colugo_fib/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=holdports NUM_CORES=2 \
 	  DONT_USE_CELLS='$(FLOW_DONT_USE)' CORNERS='$(HOLD_TRIAL_CORNERS)' run RUN_SCRIPT=flow/colugo_fib/hold_ports_trial.tcl \
 	  RUN_LOG_NAME_STEM=hold_ports
+
+# clock arrival of the top's register groups and of its clock branches at a stage, with the parasitics of
+# CLOCK_PARASITICS (placement, global_route or extract), at one corner: make top-clock-report TOP_STAGE=4_cts
+CLOCK_PARASITICS ?= placement
+CLOCK_CORNER ?= slow
+CLOCK_THREADS ?= 2
+.PHONY: top-clock-report
+top-clock-report:
+	$(ORFS_MAKE) DESIGN_CONFIG=flow/colugo_fib/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_VARIANT) \
+	  NUM_CORES=$(CLOCK_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' CORNERS=$(CLOCK_CORNER) CLOCK_STAGE=$(TOP_STAGE) \
+	  CLOCK_PARASITICS=$(CLOCK_PARASITICS) run RUN_SCRIPT=flow/colugo_fib/clock_report.tcl \
+	  RUN_LOG_NAME_STEM=clock_$(TOP_STAGE)_$(CLOCK_PARASITICS)_$(CLOCK_CORNER)
+	grep '^clock_report' $(TOP_WORK)/logs/asap7/colugo_fib/$(TOP_VARIANT)/clock_$(TOP_STAGE)_$(CLOCK_PARASITICS)_$(CLOCK_CORNER).log
+	grep -q '^clock_report: done' $(TOP_WORK)/logs/asap7/colugo_fib/$(TOP_VARIANT)/clock_$(TOP_STAGE)_$(CLOCK_PARASITICS)_$(CLOCK_CORNER).log

@@ -42,6 +42,9 @@ export PDN_TCL = flow/colugo_fib/grid.tcl
 
 # placement
 export PLACE_DENSITY = 0.55
+# nets that repair fixes end a fifth under the slew limit, as in the partition, because routed wires are slower than
+# the estimates: without a margin 166 pins of the routed top went over the limit at SS (run signoff-top-2)
+export SLEW_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = flow/colugo_fib/scan_stitch.tcl
 export SCAN_BUFFER = BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG)
 export POST_RESIZE_TCL = flow/repair_setup.tcl

@@ -124,6 +124,9 @@ proc leaf_arrivals {registers} {
   return $means
 }
 
+# Each repeater's output net is named after it with the suffix _y: a net that shares an instance's name is one
+# identifier twice in the written Verilog, and sign-off found no parasitics for 14 such nets of the far branch (run
+# signoff-top-2).
 # The root's wire from the tap gets repeaters of its own, which are taken out before the next round, since they would
 # stay on the tap as load.
 proc place_root {block root tap_net repeaters buffer_master prefix} {
@@ -150,7 +153,7 @@ proc place_root {block root tap_net repeaters buffer_master prefix} {
   for {set i 1} {$i <= $count} {incr i} {
     set repeater [odb::dbInst_create $block $buffer_master "${prefix}_repeater_[llength $added]"]
     [$repeater findITerm A] connect $net
-    set net [odb::dbNet_create $block "${prefix}_repeater_[llength $added]"]
+    set net [odb::dbNet_create $block "${prefix}_repeater_[llength $added]_y"]
     $net setSigType CLOCK
     [$repeater findITerm Y] connect $net
     set fraction [expr {double($i) / ($count + 1)}]
@@ -259,7 +262,7 @@ proc build_branch {block prefix registers leaf_size} {
     for {set k 1} {$k <= $count} {incr k} {
       set repeater [odb::dbInst_create $block $buffer_master ${prefix}_leaf_${i}_repeater_$k]
       [$repeater findITerm A] connect $net
-      set net [odb::dbNet_create $block ${prefix}_leaf_${i}_repeater_$k]
+      set net [odb::dbNet_create $block ${prefix}_leaf_${i}_repeater_${k}_y]
       $net setSigType CLOCK
       [$repeater findITerm Y] connect $net
       set fraction [expr {double($k) / ($count + 1)}]
