@@ -128,7 +128,7 @@ TOP_RTL = rtl/fib_pkg.sv rtl/fib_hash_pkg.sv $(sort $(wildcard rtl/common/*.sv))
 TOP_CONFIG = flow/colugo_fib/config.mk constraints/colugo_fib.sdc
 BANK_VIEWS = $(BANK_RESULTS)/fib_bank.lef $(BANK_RESULTS)/fib_bank_slow.lib $(BANK_RESULTS)/fib_bank_fast.lib
 
-.PHONY: top-picture top-port-tree-trial top-synth top-floorplan top-gp top-place top-cts top-grt top-route top-final top-views handoff top-report bank-picture
+.PHONY: top-picture top-port-tree-trial top-synth top-floorplan top-gp top-place top-cts top-grt top-route top-eco top-final top-views handoff top-report bank-picture
 
 top-synth: bank-views
 	$(call checked_stage,$(TOP_STAMPS)/synth,,$(TOP_RTL) $(TOP_CONFIG) $(BANK_VIEWS),$(TOP_RESULTS)/1_synth.odb,\
@@ -167,7 +167,7 @@ top-cts: top-place
 # global route and repair on its parasitics, judged before detailed routing starts
 # The top's own script sets the global router's layer range so that M7 over the partitions counts (see the script).
 top-grt: top-cts
-	$(call checked_stage,$(TOP_STAMPS)/grt,$(TOP_STAMPS)/cts,$(TOP_CONFIG) flow/colugo_fib/global_route.tcl,\
+	$(call checked_stage,$(TOP_STAMPS)/grt,$(TOP_STAMPS)/cts,$(TOP_CONFIG) flow/colugo_fib/global_route.tcl flow/colugo_fib/clock_groups.tcl,\
 	  $(TOP_RESULTS)/5_1_grt.odb,\
 	  $(TOP_FLOW) $(TOP_LATE) run RUN_SCRIPT=flow/colugo_fib/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt && \
 	  grep -q '^global_route: written 5_1_grt.odb' $(TOP_WORK)/logs/asap7/colugo_fib/$(TOP_VARIANT)/5_1_grt.log)
@@ -176,8 +176,25 @@ top-route: top-grt
 	$(call checked_stage,$(TOP_STAMPS)/route,$(TOP_STAMPS)/grt,$(TOP_CONFIG),$(TOP_RESULTS)/5_route.odb,\
 	  $(TOP_FLOW) $(TOP_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-top-final: top-route
-	$(call checked_stage,$(TOP_STAMPS)/final,$(TOP_STAMPS)/route,$(TOP_CONFIG) flow/colugo_fib/pre_final.tcl \
+# repair round on the routed top with its wires extracted, as the partition's (bank-eco): routed wires broke the slew
+# limit on 166 pins of top-11, which the estimates of global routing had met. Then the port registers' clock
+# branches are set to the mean arrival on the extracted wires (flow/colugo_fib/eco_clock.tcl).
+ECO_CLOCK_TOLERANCE ?= 8
+top-eco: top-route
+	$(call checked_stage,$(TOP_STAMPS)/eco,$(TOP_STAMPS)/route,$(TOP_CONFIG) flow/eco_find.tcl flow/eco_repair.tcl \
+	  flow/colugo_fib/eco_clock.tcl flow/colugo_fib/clock_groups.tcl,\
+	  $(TOP_RESULTS)/5_route.odb,\
+	  $(TOP_FLOW) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) CORNERS=slow run \
+	    RUN_SCRIPT=flow/eco_find.tcl RUN_LOG_NAME_STEM=5_4_eco_find && \
+	  grep -q '^eco_find: [0-9]* drivers' $(TOP_WORK)/logs/asap7/colugo_fib/$(TOP_VARIANT)/5_4_eco_find.log && \
+	  $(TOP_FLOW) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) $(TOP_LATE) run RUN_SCRIPT=flow/eco_repair.tcl \
+	    RUN_LOG_NAME_STEM=5_4_eco && grep -q '^eco: written 5_route.odb' $(TOP_WORK)/logs/asap7/colugo_fib/$(TOP_VARIANT)/5_4_eco.log && \
+	  $(TOP_FLOW) ECO_CLOCK_TOLERANCE=$(ECO_CLOCK_TOLERANCE) $(TOP_LATE) run RUN_SCRIPT=flow/colugo_fib/eco_clock.tcl \
+	    RUN_LOG_NAME_STEM=5_5_eco_clock && \
+	  grep -q '^eco_clock: written 5_route.odb' $(TOP_WORK)/logs/asap7/colugo_fib/$(TOP_VARIANT)/5_5_eco_clock.log)
+
+top-final: top-eco
+	$(call checked_stage,$(TOP_STAMPS)/final,$(TOP_STAMPS)/eco,$(TOP_CONFIG) flow/colugo_fib/pre_final.tcl \
 	  $(BANK_RESULTS)/6_final.gds,$(TOP_RESULTS)/6_final.odb,\
 	  $(TOP_FLOW) do-finish do-gds)
 

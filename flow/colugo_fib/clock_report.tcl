@@ -31,56 +31,12 @@ switch -- $mode {
 }
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
-source /opt/signoff/sdc.tcl
+source flow/colugo_fib/clock_groups.tcl
 set block [ord::get_db_block]
+::clock_groups_report clock_report "$stage at $::env(CORNERS) with $mode parasitics"
 
 proc arrival {pin_name} {
-  return [get_property [get_pins $pin_name] arrival_max_rise]
-}
-
-# group of a register: the clock branch that drives its leaf net, the AXI domain, or the tree
-proc group_of {inst} {
-  set clock_pin [$inst findITerm CLK]
-  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
-    return ""
-  }
-  set driver [[$clock_pin getNet] getFirstOutput]
-  if {$driver eq "NULL"} {
-    return ""
-  }
-  set name [[$driver getInst] getName]
-  if {[string match port_tree_far_* $name]} {
-    return far_branch
-  }
-  if {[string match port_tree_* $name]} {
-    return west_branch
-  }
-  return tree
-}
-
-set groups [dict create]
-foreach pin [sta::all_registers -clock_pins] {
-  set inst [sta::sta_to_db_inst [$pin instance]]
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  set group [group_of $inst]
-  if {$group eq ""} {
-    continue
-  }
-  set clocks [get_property [get_pins [get_full_name $pin]] clocks]
-  if {[lsearch -exact [lmap c $clocks {get_name $c}] axi_clk] >= 0} {
-    set group axi_clk
-  }
-  set time [get_property [get_pins [get_full_name $pin]] arrival_max_rise]
-  dict lappend groups $group $time
-}
-puts [format "clock_report: %s at %s with %s parasitics, mean arrival of clk %.1f ps" $stage $::env(CORNERS) $mode \
-  [mean_clock_arrival clk]]
-dict for {group times} $groups {
-  set mean [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
-  puts [format "clock_report: %-12s %6d registers, %.1f to %.1f ps, mean %.1f ps" $group [llength $times] \
-    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $mean]
+  return [::clock_groups_arrival $pin_name]
 }
 
 # each branch's buffers from its root, in order of arrival

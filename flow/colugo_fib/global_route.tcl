@@ -22,6 +22,50 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_tns -digits 0
 
+# The port registers' clock branches were set to the mean arrival on the tree stage's placement estimate. On the global
+# routes' estimate a branch that arrives more than 8 ps before the mean gets delay buffers ahead of its root, one at a
+# time; a late branch is reported only. (On top-11 the routed branches sat 160 ps before the mean, part of it from
+# a tree stage that compared late-derated arrivals with sign-off's midway mean.)
+source flow/colugo_fib/clock_groups.tcl
+proc trim_branch {root_name group} {
+  set block [ord::get_db_block]
+  set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  for {set count 0} {$count < 16} {incr count} {
+    set groups [::clock_groups_measure]
+    if {![dict exists $groups $group]} {
+      utl::warn FLW 970 "global_route: no register on $group"
+      return
+    }
+    set mean [mean_clock_arrival clk]
+    set branch [::clock_groups_mean [dict get $groups $group]]
+    puts [format "global_route: %s at %.1f ps against a mean of %.1f ps, %d delay buffers added" $group $branch \
+      $mean $count]
+    if {$mean - $branch <= 8.0} {
+      return
+    }
+    global_route -start_incremental
+    set root [$block findInst $root_name]
+    set input [$root findITerm A]
+    set upstream [$input getNet]
+    $input disconnect
+    set net [odb::dbNet_create $block ${root_name}_grt_delay_${count}_y]
+    $net setSigType CLOCK
+    set delay [odb::dbInst_create $block $delay_master ${root_name}_grt_delay_$count]
+    [$delay findITerm A] connect $upstream
+    [$delay findITerm Y] connect $net
+    $input connect $net
+    lassign [$root getLocation] x y
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+  }
+}
+::clock_groups_report global_route "clock groups on the global routes, before the branches are trimmed"
+trim_branch port_tree_root_buf west_branch
+trim_branch port_tree_far_root_buf far_branch
+
 # repair on global-route parasitics, each change legalized and rerouted
 # test_mode is held by case analysis, and repair skips a constant net, so its wire across the die stays unbuffered
 # (4.69 ns of slew in sign-off, run top-7); the case is lifted while the slew and load limits are repaired
@@ -50,6 +94,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 0
 report_design_area
+::clock_groups_report global_route "clock groups on the global routes after repair"
 
 # the detailed router reads its layer range from the database
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \

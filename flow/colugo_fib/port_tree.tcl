@@ -21,8 +21,12 @@ proc clock_driver {pin} {
   return NULL
 }
 
+# A pin's clock arrival as sign-off's mean counts it (/opt/signoff/sdc.tcl): midway between the early and the late
+# arrival. The late arrival alone carries the SDC's 5% late derate, so a branch tuned on it to the mean sat about 45 ps
+# (5% of its latency) before the mean (run top-12, make top-clock-report).
 proc arrival {pin_name} {
-  return [get_property [get_pins $pin_name] arrival_max_rise]
+  set pin [get_pins $pin_name]
+  return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
 }
 
 proc register_arrivals {registers} {

@@ -1,0 +1,172 @@
+# Clock branches of the port registers set to the mean arrival on the routed top, with its wires extracted. Reads and
+# writes 5_route.odb. The tree stage and global routing set the branches on estimates; on top-11 the routed branches
+# then sat 160 ps before the mean arrival in sign-off. Here each branch whose registers' mean is more than
+# ECO_CLOCK_TOLERANCE ps off the mean of all registers gets delay buffers ahead of its root (early) or loses delay
+# buffers of its root's chain (late), as many as the measured delay of one such buffer gives; the nets that change
+# are routed again. Extraction comes only after the database is written, because extract_parasitics drops the
+# router's patches.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+source flow/colugo_fib/clock_groups.tcl
+set block [ord::get_db_block]
+set tolerance $::env(ECO_CLOCK_TOLERANCE)
+
+proc extract_routed {stem} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(OBJECTS_DIR)/$stem.spef
+  read_spef $::env(OBJECTS_DIR)/$stem.spef
+}
+extract_routed eco_clock_before
+set groups [::clock_groups_report eco_clock "routed, before"]
+
+# delay of one BUFx2 of the branches' delay chains (input to output, midway arrivals), from the design itself
+set delays {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match port_tree*_delay_*_buf $name] && [[$inst getMaster] getName] eq "BUFx2_ASAP7_75t_L"} {
+    lappend delays [expr {[::clock_groups_arrival $name/Y] - [::clock_groups_arrival $name/A]}]
+  }
+}
+if {[llength $delays] == 0} {
+  utl::error FLW 971 "eco_clock: no delay buffer on the branches to measure"
+}
+set step [::clock_groups_mean $delays]
+puts [format "eco_clock: one delay buffer %.1f ps (mean of %d)" $step [llength $delays]]
+
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set changed_nets [dict create]
+proc note_net {net} {
+  upvar #0 changed_nets changed_nets
+  if {$net ne "NULL"} {
+    dict set changed_nets [$net getName] $net
+  }
+}
+
+# the chain of delay buffers that drives a root, nearest the root first
+proc root_chain {block root_name} {
+  set chain {}
+  set pin [[$block findInst $root_name] findITerm A]
+  while 1 {
+    set driver [[$pin getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![string match *_delay_*_buf [$inst getName]] && ![string match *_grt_delay_* [$inst getName]]} {
+      break
+    }
+    lappend chain $inst
+    set pin [$inst findITerm A]
+  }
+  return $chain
+}
+
+set mean [mean_clock_arrival clk]
+set total 0
+foreach {root_name group} {port_tree_root_buf west_branch port_tree_far_root_buf far_branch} {
+  if {![dict exists $groups $group]} {
+    utl::error FLW 972 "eco_clock: no register on $group"
+  }
+  set offset [expr {$mean - [::clock_groups_mean [dict get $groups $group]]}]
+  set count [expr {int(round($offset / $step))}]
+  if {abs($offset) <= $tolerance || $count == 0} {
+    puts [format "eco_clock: %s %.1f ps before the mean, left as it is" $group $offset]
+    continue
+  }
+  set root [$block findInst $root_name]
+  if {$count > 0} {
+    for {set k 0} {$k < $count} {incr k} {
+      set input [$root findITerm A]
+      set upstream [$input getNet]
+      note_net $upstream
+      $input disconnect
+      set net [odb::dbNet_create $block ${root_name}_eco_delay_${k}_y]
+      $net setSigType CLOCK
+      set delay [odb::dbInst_create $block $delay_master ${root_name}_eco_delay_$k]
+      [$delay findITerm A] connect $upstream
+      [$delay findITerm Y] connect $net
+      $input connect $net
+      lassign [$root getLocation] x y
+      $delay setLocation $x $y
+      $delay setPlacementStatus PLACED
+      note_net $net
+    }
+    puts [format "eco_clock: %s %.1f ps before the mean, %d delay buffers added ahead of %s" $group $offset $count \
+      $root_name]
+  } else {
+    set chain [root_chain $block $root_name]
+    set removed 0
+    foreach inst [lrange $chain 0 [expr {-$count - 1}]] {
+      set in_net [[$inst findITerm A] getNet]
+      set out_net [[$inst findITerm Y] getNet]
+      foreach iterm [$out_net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+          $iterm disconnect
+          $iterm connect $in_net
+        }
+      }
+      foreach iterm [$inst getITerms] {
+        $iterm disconnect
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out_net
+      note_net $in_net
+      incr removed
+    }
+    puts [format "eco_clock: %s %.1f ps after the mean, %d delay buffers of %s taken out" $group [expr {-$offset}] \
+      $removed $root_name]
+  }
+  incr total $count
+}
+
+if {[dict size $changed_nets] == 0} {
+  puts "eco_clock: no branch changed"
+  puts "eco_clock: written 5_route.odb"
+  return
+}
+
+# only the new buffers may move
+remove_fillers
+global_route -start_incremental
+set locked {}
+foreach inst [$block getInsts] {
+  if {![string match *_eco_delay_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+dict for {name net} $changed_nets {
+  if {[$block findNet $name] eq "NULL"} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco_clock: [dict size $changed_nets] nets routed again"
+global_route -end_incremental
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_clock_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty OR_SEED]} {
+  lappend route_args -or_seed $::env(OR_SEED)
+}
+detailed_route {*}$route_args
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+puts "eco_clock: written 5_route.odb"
+
+extract_routed eco_clock_after
+::clock_groups_report eco_clock "routed, after"
