@@ -128,7 +128,7 @@ TOP_RTL = rtl/fib_pkg.sv rtl/fib_hash_pkg.sv $(sort $(wildcard rtl/common/*.sv))
 TOP_CONFIG = flow/colugo_fib/config.mk constraints/colugo_fib.sdc
 BANK_VIEWS = $(BANK_RESULTS)/fib_bank.lef $(BANK_RESULTS)/fib_bank_slow.lib $(BANK_RESULTS)/fib_bank_fast.lib
 
-.PHONY: top-picture top-port-tree-trial top-synth top-floorplan top-gp top-place top-cts top-grt top-route top-eco top-final top-views handoff top-report bank-picture
+.PHONY: top-picture top-port-tree-trial top-synth top-floorplan top-gp top-place top-cts top-grt top-route top-eco top-eco-ports top-final top-views handoff top-report bank-picture
 
 top-synth: bank-views
 	$(call checked_stage,$(TOP_STAMPS)/synth,,$(TOP_RTL) $(TOP_CONFIG) $(BANK_VIEWS),$(TOP_RESULTS)/1_synth.odb,\
@@ -177,24 +177,41 @@ top-route: top-grt
 	  $(TOP_FLOW) $(TOP_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # repair round on the routed top with its wires extracted, as the partition's (bank-eco): routed wires broke the slew
-# limit on 166 pins of top-11, which the estimates of global routing had met. Then the port registers' clock
-# branches are set to the mean arrival on the extracted wires (flow/colugo_fib/eco_clock.tcl).
-ECO_CLOCK_TOLERANCE ?= 8
+# limit on 166 pins of top-11, which the estimates of global routing had met
 top-eco: top-route
-	$(call checked_stage,$(TOP_STAMPS)/eco,$(TOP_STAMPS)/route,$(TOP_CONFIG) flow/eco_find.tcl flow/eco_repair.tcl \
-	  flow/colugo_fib/eco_clock.tcl flow/colugo_fib/clock_groups.tcl,\
+	$(call checked_stage,$(TOP_STAMPS)/eco,$(TOP_STAMPS)/route,$(TOP_CONFIG) flow/eco_find.tcl flow/eco_repair.tcl,\
 	  $(TOP_RESULTS)/5_route.odb,\
 	  $(TOP_FLOW) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) CORNERS=slow run \
 	    RUN_SCRIPT=flow/eco_find.tcl RUN_LOG_NAME_STEM=5_4_eco_find && \
 	  grep -q '^eco_find: [0-9]* drivers' $(TOP_WORK)/logs/asap7/colugo_fib/$(TOP_VARIANT)/5_4_eco_find.log && \
 	  $(TOP_FLOW) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) $(TOP_LATE) run RUN_SCRIPT=flow/eco_repair.tcl \
-	    RUN_LOG_NAME_STEM=5_4_eco && grep -q '^eco: written 5_route.odb' $(TOP_WORK)/logs/asap7/colugo_fib/$(TOP_VARIANT)/5_4_eco.log && \
-	  $(TOP_FLOW) ECO_CLOCK_TOLERANCE=$(ECO_CLOCK_TOLERANCE) $(TOP_LATE) run RUN_SCRIPT=flow/colugo_fib/eco_clock.tcl \
-	    RUN_LOG_NAME_STEM=5_5_eco_clock && \
-	  grep -q '^eco_clock: written 5_route.odb' $(TOP_WORK)/logs/asap7/colugo_fib/$(TOP_VARIANT)/5_5_eco_clock.log)
+	    RUN_LOG_NAME_STEM=5_4_eco && grep -q '^eco: written 5_route.odb' $(TOP_WORK)/logs/asap7/colugo_fib/$(TOP_VARIANT)/5_4_eco.log)
 
-top-final: top-eco
-	$(call checked_stage,$(TOP_STAMPS)/final,$(TOP_STAMPS)/eco,$(TOP_CONFIG) flow/colugo_fib/pre_final.tcl \
+# port timing on the extracted wires of the routed top, at the slow corner: the port registers' clock branches set to
+# the mean arrival, and delay buffers ahead of the lookup input registers below the hold margin
+# (flow/colugo_fib/eco_ports.tcl)
+ECO_PORTS_TOLERANCE ?= 8
+ECO_PORTS_HOLD_MARGIN ?= 15
+top-eco-ports: top-eco
+	$(call checked_stage,$(TOP_STAMPS)/eco_ports,$(TOP_STAMPS)/eco,$(TOP_CONFIG) flow/colugo_fib/eco_ports.tcl \
+	  flow/colugo_fib/clock_groups.tcl,$(TOP_RESULTS)/5_route.odb,\
+	  $(TOP_FLOW) ECO_PORTS_TOLERANCE=$(ECO_PORTS_TOLERANCE) ECO_PORTS_HOLD_MARGIN=$(ECO_PORTS_HOLD_MARGIN) $(TOP_LATE) \
+	    run RUN_SCRIPT=flow/colugo_fib/eco_ports.tcl RUN_LOG_NAME_STEM=5_5_eco_ports && \
+	  grep -q '^eco_ports: written 5_route.odb' $(TOP_WORK)/logs/asap7/colugo_fib/$(TOP_VARIANT)/5_5_eco_ports.log)
+
+# a trial of eco_ports's choices on a copy of the global-route database, with placement estimates; nothing routed
+ECO_TRIAL_RESULTS = $(TOP_WORK)/results/asap7/colugo_fib/ecotrial
+.PHONY: top-eco-ports-trial
+top-eco-ports-trial:
+	mkdir -p $(ECO_TRIAL_RESULTS) && cp $(TOP_RESULTS)/5_1_grt.odb $(ECO_TRIAL_RESULTS)/5_route.odb && \
+	  cp $(TOP_RESULTS)/5_1_grt.sdc $(ECO_TRIAL_RESULTS)/
+	$(ORFS_MAKE) DESIGN_CONFIG=flow/colugo_fib/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=ecotrial NUM_CORES=2 \
+	  DONT_USE_CELLS='$(FLOW_DONT_USE)' CORNERS=slow ECO_PORTS_TRIAL=1 ECO_PORTS_TOLERANCE=$(ECO_PORTS_TOLERANCE) \
+	  ECO_PORTS_HOLD_MARGIN=$(ECO_PORTS_HOLD_MARGIN) run RUN_SCRIPT=flow/colugo_fib/eco_ports.tcl \
+	  RUN_LOG_NAME_STEM=eco_ports_trial
+
+top-final: top-eco-ports
+	$(call checked_stage,$(TOP_STAMPS)/final,$(TOP_STAMPS)/eco_ports,$(TOP_CONFIG) flow/colugo_fib/pre_final.tcl \
 	  $(BANK_RESULTS)/6_final.gds,$(TOP_RESULTS)/6_final.odb,\
 	  $(TOP_FLOW) do-finish do-gds)
 
