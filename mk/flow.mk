@@ -128,7 +128,7 @@ TOP_RTL = rtl/fib_pkg.sv rtl/fib_hash_pkg.sv $(sort $(wildcard rtl/common/*.sv))
 TOP_CONFIG = flow/colugo_fib/config.mk constraints/colugo_fib.sdc
 BANK_VIEWS = $(BANK_RESULTS)/fib_bank.lef $(BANK_RESULTS)/fib_bank_slow.lib $(BANK_RESULTS)/fib_bank_fast.lib
 
-.PHONY: top-picture top-port-tree-trial top-synth top-floorplan top-gp top-place top-cts top-grt top-route top-eco top-eco-ports top-final top-views handoff top-report bank-picture
+.PHONY: top-picture top-port-tree-trial top-synth top-floorplan top-gp top-place top-cts top-grt top-route top-final top-views handoff top-report bank-picture
 
 top-synth: bank-views
 	$(call checked_stage,$(TOP_STAMPS)/synth,,$(TOP_RTL) $(TOP_CONFIG) $(BANK_VIEWS),$(TOP_RESULTS)/1_synth.odb,\
@@ -176,28 +176,28 @@ top-route: top-grt
 	$(call checked_stage,$(TOP_STAMPS)/route,$(TOP_STAMPS)/grt,$(TOP_CONFIG),$(TOP_RESULTS)/5_route.odb,\
 	  $(TOP_FLOW) $(TOP_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-# repair round on the routed top with its wires extracted, as the partition's (bank-eco): routed wires broke the slew
-# limit on 166 pins of top-11, which the estimates of global routing had met
-top-eco: top-route
-	$(call checked_stage,$(TOP_STAMPS)/eco,$(TOP_STAMPS)/route,$(TOP_CONFIG) flow/eco_find.tcl flow/eco_repair.tcl,\
-	  $(TOP_RESULTS)/5_route.odb,\
-	  $(TOP_FLOW) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) CORNERS=slow run \
-	    RUN_SCRIPT=flow/eco_find.tcl RUN_LOG_NAME_STEM=5_4_eco_find && \
-	  grep -q '^eco_find: [0-9]* drivers' $(TOP_WORK)/logs/asap7/colugo_fib/$(TOP_VARIANT)/5_4_eco_find.log && \
-	  $(TOP_FLOW) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) $(TOP_LATE) run RUN_SCRIPT=flow/eco_repair.tcl \
-	    RUN_LOG_NAME_STEM=5_4_eco && grep -q '^eco: written 5_route.odb' $(TOP_WORK)/logs/asap7/colugo_fib/$(TOP_VARIANT)/5_4_eco.log)
-
-# port timing on the extracted wires of the routed top, at the slow corner: the port registers' clock branches set to
-# the mean arrival, and delay buffers ahead of the lookup input registers below the hold margin
-# (flow/colugo_fib/eco_ports.tcl)
+# Repair after routing, on a copy of the routed top in the variant eco, outside the chain to GDS: the slew repair of the
+# partition (bank-eco), whose routed wires broke the slew limit on 166 pins of top-11, then port timing on the
+# extracted wires (flow/colugo_fib/eco_ports.tcl). On top-12 the slew repair's detailed_route stopped after 45 minutes
+# with DRT-1231 (a scan enable pin without an access point, on a net it had not touched), so the chain to GDS goes from
+# detailed routing to the final stage until the repair handles that.
+ECO_RESULTS = $(TOP_WORK)/results/asap7/colugo_fib/eco
+ECO_FLOW = $(ORFS_MAKE) DESIGN_CONFIG=flow/colugo_fib/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=eco \
+	NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+ECO_LOGS = $(TOP_WORK)/logs/asap7/colugo_fib/eco
 ECO_PORTS_TOLERANCE ?= 8
 ECO_PORTS_HOLD_MARGIN ?= 15
-top-eco-ports: top-eco
-	$(call checked_stage,$(TOP_STAMPS)/eco_ports,$(TOP_STAMPS)/eco,$(TOP_CONFIG) flow/colugo_fib/eco_ports.tcl \
-	  flow/colugo_fib/clock_groups.tcl,$(TOP_RESULTS)/5_route.odb,\
-	  $(TOP_FLOW) ECO_PORTS_TOLERANCE=$(ECO_PORTS_TOLERANCE) ECO_PORTS_HOLD_MARGIN=$(ECO_PORTS_HOLD_MARGIN) $(TOP_LATE) \
-	    run RUN_SCRIPT=flow/colugo_fib/eco_ports.tcl RUN_LOG_NAME_STEM=5_5_eco_ports && \
-	  grep -q '^eco_ports: written 5_route.odb' $(TOP_WORK)/logs/asap7/colugo_fib/$(TOP_VARIANT)/5_5_eco_ports.log)
+.PHONY: top-eco-trial
+top-eco-trial:
+	mkdir -p $(ECO_RESULTS) && cp $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/
+	$(ECO_FLOW) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) CORNERS=slow run RUN_SCRIPT=flow/colugo_fib/eco_find.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco_find
+	grep -q '^eco_find: [0-9]* drivers' $(ECO_LOGS)/5_4_eco_find.log
+	$(ECO_FLOW) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) $(TOP_LATE) run RUN_SCRIPT=flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco
+	grep -q '^eco: written 5_route.odb' $(ECO_LOGS)/5_4_eco.log
+	$(ECO_FLOW) ECO_PORTS_TOLERANCE=$(ECO_PORTS_TOLERANCE) ECO_PORTS_HOLD_MARGIN=$(ECO_PORTS_HOLD_MARGIN) $(TOP_LATE) \
+	  run RUN_SCRIPT=flow/colugo_fib/eco_ports.tcl RUN_LOG_NAME_STEM=5_5_eco_ports
+	grep -q '^eco_ports: written 5_route.odb' $(ECO_LOGS)/5_5_eco_ports.log
 
 # a trial of eco_ports's choices on a copy of the global-route database, with placement estimates; nothing routed
 ECO_TRIAL_RESULTS = $(TOP_WORK)/results/asap7/colugo_fib/ecotrial
@@ -210,8 +210,9 @@ top-eco-ports-trial:
 	  ECO_PORTS_HOLD_MARGIN=$(ECO_PORTS_HOLD_MARGIN) run RUN_SCRIPT=flow/colugo_fib/eco_ports.tcl \
 	  RUN_LOG_NAME_STEM=eco_ports_trial
 
-top-final: top-eco-ports
-	$(call checked_stage,$(TOP_STAMPS)/final,$(TOP_STAMPS)/eco_ports,$(TOP_CONFIG) flow/colugo_fib/pre_final.tcl \
+
+top-final: top-route
+	$(call checked_stage,$(TOP_STAMPS)/final,$(TOP_STAMPS)/route,$(TOP_CONFIG) flow/colugo_fib/pre_final.tcl \
 	  $(BANK_RESULTS)/6_final.gds,$(TOP_RESULTS)/6_final.odb,\
 	  $(TOP_FLOW) do-finish do-gds)
 
