@@ -44,9 +44,9 @@ output_pct = [0, 40]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_bank*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after floorplan and stitched by location after global placement, which also rewires the partitions' scan_in pins to the chain order that placement gives"
+reason = "scan flops are swapped in after floorplan and stitched by location after global placement"
 
 [[allow]]
 what = "unread_input"
