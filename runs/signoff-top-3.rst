@@ -62,7 +62,12 @@ equiv and rtl on their own
 ``signoff run signoff/colugo_fib.toml -j 4 --only equiv,rtl --out build/signoff/equiv-rtl-top`` on the same database,
 with the [[inserted]] entry as before this run: equiv passes all 6 of its items (compared with scan_en and test_mode
 at 0; the 16 scan_out ports not compared) and failed only on its pending row for the partitions' scan_in pins, which
-now finds nothing; the row is removed. rtl: see below.
+now finds nothing; the row is removed. rtl fails: 376 of 10,737 registers' next states differ from the RTL, all on
+the AXI side (``u_ctrl.u_registers`` key, result and location registers, ``u_ctrl.u_error_log`` counters), and the
+check notes that every difference comes through two registers of the final netlist with no RTL partner, the lockup
+latch ``scan_lockup_15`` and ``_67408_``, an axi_clk flop whose name synthesis did not keep. The 494 registers it
+leaves undecided (the H3 hash cones, the former 'tool:' row) now rest on its random runs, and its pending row for the
+partitions' scan_in pins also finds nothing; both rows are rewritten or removed.
 
 Own checks on top-12
 --------------------
