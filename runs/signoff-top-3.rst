@@ -78,3 +78,6 @@ Own checks on top-12
   TNS -34,095 ps), shift hold -72.2 ps at FF (545), shift setup +4,496.7 ps; the partition alone +64.8, +9.6, +9.6 ps.
 - ``make check-ir-copies``: pass, worst 18.013 mV (2.573%, VSS of ``u_bank3``) against 21.0 mV at 1.25 times peak.
 - ``make check-vt-top``, ``make check-channels``: pass (see top-12).
+- ``make check-rtl-cones`` on the points of the rtl run above (494 undecided registers and 12 copies): 505 of 506
+  proved equal; ``u_ctrl.u_engine.decode_home_q`` stayed undecided (171 inputs, 4,264 gates, 578 s), so the check
+  fails. It no longer stands in for a sign-off row, since the command now rests those points on its random runs.
