@@ -94,6 +94,55 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# The nets of each changed cell's neighbours (within 1 um) are routed again too: a resized or moved cell can take a
+# neighbour pin's access point, and detailed routing then stops with DRT-1231 on a net it was not given (on the top of
+# run top-12, after 45 minutes).
+set units [$block getDbUnitsPerMicron]
+set bucket [expr {5 * $units}]
+set grid [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  for {set bx [expr {[$box xMin] / $bucket}]} {$bx <= [$box xMax] / $bucket} {incr bx} {
+    dict lappend grid "$bx,[expr {[$box yMin] / $bucket}]" $inst
+  }
+}
+set near 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $units}]
+  set x1 [expr {[$box xMax] + $units}]
+  set y0 [expr {[$box yMin] - $units}]
+  set y1 [expr {[$box yMax] + $units}]
+  for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
+    for {set by [expr {$y0 / $bucket - 1}]} {$by <= $y1 / $bucket} {incr by} {
+      if {![dict exists $grid "$bx,$by"]} {
+        continue
+      }
+      foreach other [dict get $grid "$bx,$by"] {
+        set obox [$other getBBox]
+        if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} {
+          continue
+        }
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $changed_nets [$net getName]]} {
+            dict set changed_nets [$net getName] $net
+            incr near
+          }
+        }
+      }
+    }
+  }
+}
+puts "eco: $near nets of neighbouring cells routed again too"
 dict for {name net} $changed_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

@@ -179,8 +179,9 @@ top-route: top-grt
 # Repair after routing, on a copy of the routed top in the variant eco, outside the chain to GDS: the slew repair of the
 # partition (bank-eco), whose routed wires broke the slew limit on 166 pins of top-11, then port timing on the
 # extracted wires (flow/colugo_fib/eco_ports.tcl). On top-12 the slew repair's detailed_route stopped after 45 minutes
-# with DRT-1231 (a scan enable pin without an access point, on a net it had not touched), so the chain to GDS goes from
-# detailed routing to the final stage until the repair handles that.
+# with DRT-1231 (a scan enable pin without an access point, on a net it had not touched); with the nets of the changed
+# cells' neighbours routed again too, its second trial on a copy of top-12 routed clean (run top-12, eco trial). The
+# chain to GDS goes from detailed routing to the final stage until the repair has passed a sign-off run.
 ECO_RESULTS = $(TOP_WORK)/results/asap7/colugo_fib/eco
 ECO_FLOW = $(ORFS_MAKE) DESIGN_CONFIG=flow/colugo_fib/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=eco \
 	NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
