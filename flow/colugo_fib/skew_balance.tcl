@@ -22,6 +22,7 @@
 namespace eval ::skew {
   variable delay_master BUFx12_ASAP7_75t_L
   variable count 0
+  variable isolated 0
   variable step 21.0
 }
 
@@ -166,6 +167,166 @@ proc ::skew::assign {nodes offset target given} {
   return $plan
 }
 
+# The tree builder's delay chain at the root of the register tree (delaybuf_*), which it adds so that the registers
+# meet the partitions' insertion delay. The balance below then delayed the whole macro tree as well, since the
+# registers behind the clock gates came out later still: on top-14's routed tree (slow corner, extracted wires) four
+# skew_delay buffers at the macro tree's root and eleven delaybuf buffers at the register tree's root carried about
+# 130 ps each of delay that both trees shared, and every register sat at about 950 ps. The lookup inputs' window
+# between setup and hold shrinks with that latency (sign-off's 5% derates apply to all of it, on the reference
+# register and the capturing register alike: setup +133 ps and hold -130 ps at SS on top-14). The chain is taken out
+# before the balance, which then adds to the register tree only what it lacks against the partitions.
+proc ::skew::strip_root_delay {} {
+  set root [::skew::root_net]
+  set removed 0
+  for {set round 0} {$round < 64} {incr round} {
+    set found ""
+    foreach iterm [$root getITerms] {
+      if {[$iterm isInputSignal] && [string match delaybuf_* [[$iterm getInst] getName]]} {
+        set found [$iterm getInst]
+        break
+      }
+    }
+    if {$found eq ""} {
+      break
+    }
+    set out_net [[$found findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $root
+    }
+    [$found findITerm A] disconnect
+    [$found findITerm Y] disconnect
+    odb::dbInst_destroy $found
+    odb::dbNet_destroy $out_net
+    incr removed
+  }
+  puts "skew_balance: $removed delay buffers of the tree builder taken out at the root"
+  return $removed
+}
+
+# One buffer beside the clock mux drives the root net. The mux (AO22x2) drove the wire to the macro tree's root,
+# 130 um away, itself: on top-14 (SS, extracted) the mux took 91 ps with an output slew of 148 ps, and the first
+# buffer on that wire 67 ps. The buffer's input sees a short wire; the rest of the tree hangs on its output.
+proc ::skew::root_buffer {} {
+  variable delay_master
+  set block [ord::get_db_block]
+  set mux [$block findInst u_clocks.u_clock_mux.u_mux]
+  set root [[$mux findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set net [odb::dbNet_create $block skew_root_y]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_master] skew_root]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $root
+  [$buffer findITerm Y] connect $net
+  lassign [$mux getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "skew_balance: skew_root drives the [llength $loads] loads of the clock mux"
+  # The port buffer on scan_clk (placement's, a BUFx3 at the south edge) drives the 200 um wire up to the mux: on
+  # top-14 the shift clock reached the mux's output 290 ps after the port at SS (extracted), and shift hold at the
+  # lookup inputs was 27 ps worse than functional hold. It gets the tree's buffer.
+  set scan_net [[$block findBTerm scan_clk] getNet]
+  foreach iterm [$scan_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      puts "skew_balance: [$inst getName] on scan_clk from [[$inst getMaster] getName] to $delay_master"
+      $inst swapMaster [[ord::get_db] findMaster $delay_master]
+    }
+  }
+}
+
+# Placement's timing repair may copy the clock mux: in top-15's attempts clone_1_u_clocks.u_clock_mux.u_mux, placed
+# in the spine's east half, drove two partitions and six registers on a tree of their own (clonenet_1_core_clk), which
+# the balance below, walking from the mux, did not see, and the tree builder built a small tree on the clk port's net
+# to the two muxes. The copy's loads go back onto the mux's net, the copy is removed, and so are the buffers that fed
+# only the copy.
+proc ::skew::unclone_mux {} {
+  set block [ord::get_db_block]
+  set mux [$block findInst u_clocks.u_clock_mux.u_mux]
+  if {$mux eq "NULL"} {
+    error "skew_balance: clock mux u_clocks.u_clock_mux.u_mux not found"
+  }
+  set root [[$mux findITerm Y] getNet]
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {$inst eq $mux || ![string match *u_clocks.u_clock_mux.u_mux [$inst getName]]} {
+      continue
+    }
+    set out_net [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $root
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+      if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+      }
+    }
+    puts "skew_balance: [$inst getName], a copy of the clock mux, removed; its [llength $loads] loads on [$root getName]"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+    incr removed
+    # buffers whose only load was the copy
+    while {[llength $inputs] > 0} {
+      set net [lindex $inputs 0]
+      set inputs [lrange $inputs 1 end]
+      set has_load 0
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          set has_load 1
+        } elseif {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$has_load || [llength [$net getBTerms]] > 0 || $driver eq ""} {
+        continue
+      }
+      if {![string match BUF* [[$driver getMaster] getName]]} {
+        continue
+      }
+      set upstream [[$driver findITerm A] getNet]
+      puts "skew_balance: [$driver getName], left without a load, removed"
+      foreach iterm [$driver getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          $iterm disconnect
+        }
+      }
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      if {$upstream ne "NULL"} {
+        lappend inputs $upstream
+      }
+    }
+  }
+  return $removed
+}
+
 proc ::skew::root_net {} {
   set mux [[ord::get_db_block] findInst u_clocks.u_clock_mux.u_mux]
   if {$mux eq "NULL"} {
@@ -209,6 +370,7 @@ proc ::skew::summary {label groups} {
 # 102 ps at TT against 60 ps, sign-off run signoff-top-3; every leaf of the tree is as far). Each such register gets a
 # clock buffer of its own beside it, so that the long wire ends on the buffer's input.
 proc ::skew::isolate {nodes} {
+  variable isolated
   set added 0
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
@@ -222,7 +384,8 @@ proc ::skew::isolate {nodes} {
       if {$child_kind ne "register"} {
         continue
       }
-      set name skew_isolate_$added
+      set name skew_isolate_$isolated
+      incr isolated
       set upstream [$pin getNet]
       $pin disconnect
       set net [odb::dbNet_create $block ${name}_y]
@@ -246,18 +409,17 @@ proc ::skew::isolate {nodes} {
 # {net points arrival}: the locations of its driver and loads, and the arrival at its driver's output.
 proc ::skew::register_tree_nets {} {
   set block [ord::get_db_block]
-  set root ""
+  set roots {}
   foreach inst [$block getInsts] {
     if {[string match clkbuf_regs_0_* [$inst getName]]} {
-      set root $inst
-      break
+      lappend roots $inst
     }
   }
-  if {$root eq ""} {
+  if {[llength $roots] == 0} {
     error "skew_balance: the tree builder's register tree (clkbuf_regs_0_*) not found"
   }
   set out {}
-  set pending [list $root]
+  set pending $roots
   while {[llength $pending] > 0} {
     set inst [lindex $pending 0]
     set pending [lrange $pending 1 end]
@@ -507,16 +669,38 @@ proc ::skew::retap_gates {offset} {
 
 proc ::skew::balance {tail passes} {
   variable count
+  ::skew::unclone_mux
+  estimate_parasitics -placement
   set root [::skew::root_net]
   set nodes [::skew::walk $root 0]
   set groups [::skew::groups $nodes 0]
   set mean [::skew::summary "before" $groups]
   set partitions [lsearch -all -inline -index 1 $groups 0]
+  set placed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] eq "fib_bank"} {
+      incr placed
+    }
+  }
+  if {[llength $partitions] != $placed} {
+    error "skew_balance: the tree below the clock mux reaches [llength $partitions] of $placed partitions"
+  }
   set partition_mean [expr {[tcl::mathop::+ {*}[lmap g $partitions {lindex $g 0}]] / double([llength $partitions])}]
   # partitions keep their offset from the registers' mean
   set offset [expr {$mean - $partition_mean}]
   puts [format "skew_balance: %d partition clock pins, mean %.1f ps, offset %.1f ps" [llength $partitions] \
     $partition_mean $offset]
+  # The offset stands as the tree builder left it; the root's delay chain and the mux's load go after it is taken.
+  # A trial (SKEW_ROOT=1, top-15's last attempt): the registers' span went from 1105.8 to 1407.0 ps to 723.9 to
+  # 1050.2 ps, but no clock gate then found a register tree net early enough to move to, so it stays off until that
+  # is understood.
+  if {[info exists ::env(SKEW_ROOT)] && $::env(SKEW_ROOT)} {
+    ::skew::strip_root_delay
+    ::skew::root_buffer
+    estimate_parasitics -placement
+    set nodes [::skew::walk $root 0]
+    ::skew::summary "root chain out, root buffer in" [::skew::groups $nodes $offset]
+  }
   if {[::skew::retap_gates $offset] > 0} {
     estimate_parasitics -placement
     set nodes [::skew::walk $root 0]
@@ -528,6 +712,12 @@ proc ::skew::balance {tail passes} {
   set groups [::skew::groups $nodes $offset]
   ::skew::summary "gates moved, before the delay chains" $groups
   set target [::skew::weighted_quantile $groups $tail]
+  # no later than the partitions, which get no delay of their own beyond their offset: with the root's chain out they
+  # may be the latest group
+  set partition_latest [tcl::mathfunc::max {*}[lmap g [lsearch -all -inline -index 1 $groups 0] {lindex $g 0}]]
+  puts [format "skew_balance: registers' target %.1f ps, latest partition with its offset %.1f ps" $target \
+    $partition_latest]
+  set target [expr {max($target, $partition_latest)}]
   puts [format "skew_balance: target %.1f ps (%.1f%% of the registers later)" $target [expr {100.0 * $tail}]]
   for {set pass 1} {$pass <= $passes} {incr pass} {
     set plan [::skew::assign $nodes $offset $target 0.0]
