@@ -10,7 +10,7 @@ delete_generated_clock [get_clocks axi_clk]
 # to move the clock mux, whose output net the tree builder has not yet built: in top-15's first attempt it went to the
 # die's south edge in the channel between u_bank5 and u_bank6, 110 um from the spine, and the tree came out with a
 # second copy of the mux driving two partitions and six registers on their own tree. The next detailed placement
-# legalizes it.
+# moves the cells under it; a fixed cell (a tap) in the way moves the mux east a site at a time.
 source $::env(FLOORPLAN_NUMBERS)
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -27,9 +27,37 @@ foreach row [$block getRows] {
 }
 set site_width [[$root_row getSite] getWidth]
 set root_x [expr {($clk_x / $site_width) * $site_width}]
+set root_y [lindex [$root_row getOrigin] 1]
+set mux_width [[$mux getMaster] getWidth]
+set mux_height [[$mux getMaster] getHeight]
+for {set step 0} {$step < 200} {incr step} {
+  set blocked 0
+  foreach inst [$block getInsts] {
+    if {$inst eq $mux || ![$inst isFixed]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] < $root_x + $mux_width && [$box xMax] > $root_x && [$box yMin] < $root_y + $mux_height && \
+        [$box yMax] > $root_y} {
+      set blocked 1
+      break
+    }
+  }
+  if {!$blocked} {
+    break
+  }
+  incr root_x $site_width
+}
+if {$blocked} {
+  error "pre_cts: no free place for the clock mux within 200 sites east of the clk pin"
+}
 $mux setOrient [$root_row getOrient]
-$mux setLocation $root_x [lindex [$root_row getOrigin] 1]
-$mux setPlacementStatus PLACED
-# no repair may copy or resize it (a copy came out of the tree stage in top-15's attempts, see skew_balance.tcl)
-$mux setDoNotTouch 1
+$mux setLocation $root_x $root_y
+# FIRM, not PLACED: the tree builder's clock gate cloning (TritonCTS::cloneClockGaters) leaves a fixed driver alone,
+# but otherwise splits the sinks of core_clk at every Steiner edge longer than its maximum wire length, makes a copy
+# of the mux for each group beyond the first and moves the mux and each copy to the middle of their groups. That is
+# where top-15's copy and the mux's move came from (in top-16's second attempt the partitions' pins came out at
+# 1,144 to 1,162 ps). Do-not-touch is no answer: the tree builder then stops with ODB-0370 when it buffers the clk
+# net at the mux's input (top-16's first attempt). skew_balance.tcl's unclone step stays as a guard.
+$mux setPlacementStatus FIRM
 puts "pre_cts: clock mux at [$mux getLocation], clk pin at x $clk_x"
