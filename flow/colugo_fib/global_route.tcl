@@ -23,13 +23,29 @@ report_worst_slack -max -digits 1
 report_tns -digits 0
 
 # The port registers' clock branches were set to the mean arrival on the tree stage's placement estimate. On the global
-# routes' estimate a branch that arrives more than 8 ps before the mean gets delay buffers ahead of its root, one at a
-# time; a late branch is reported only. (On top-11 the routed branches sat 160 ps before the mean, part of it from
-# a tree stage that compared late-derated arrivals with sign-off's midway mean.)
+# routes' estimate a branch more than 8 ps before the mean gets delay buffers ahead of its root, one at a time, and a
+# branch more than 8 ps after it is tapped one level higher in the tree, up to three levels. (On top-11 the routed
+# branches sat 160 ps before the mean; on top-16 the far branch came out 58 ps after it, with its long leaf wires.)
+# The new nets leave the parasitics in a state that repair_design refuses (EST-0104, top-16's first attempt), so the
+# placement estimate is made once before the global routes' estimate is made again.
 source flow/colugo_fib/clock_groups.tcl
+proc branch_tap {root_name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $root_name]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set net [[$inst findITerm A] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match port_tree_* [[$driver getInst] getName]]} {
+      return [list $inst $net $driver]
+    }
+    set inst [$driver getInst]
+  }
+  error "global_route: no tap found above $root_name"
+}
 proc trim_branch {root_name group} {
   set block [ord::get_db_block]
   set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set raised 0
   for {set count 0} {$count < 16} {incr count} {
     set groups [::clock_groups_measure]
     if {![dict exists $groups $group]} {
@@ -38,25 +54,39 @@ proc trim_branch {root_name group} {
     }
     set mean [mean_clock_arrival clk]
     set branch [::clock_groups_mean [dict get $groups $group]]
-    puts [format "global_route: %s at %.1f ps against a mean of %.1f ps, %d delay buffers added" $group $branch \
-      $mean $count]
-    if {$mean - $branch <= 8.0} {
+    puts [format "global_route: %s at %.1f ps against a mean of %.1f ps, %d changes made" $group $branch $mean $count]
+    if {abs($branch - $mean) <= 8.0} {
       return
     }
-    global_route -start_incremental
-    set root [$block findInst $root_name]
-    set input [$root findITerm A]
-    set upstream [$input getNet]
-    $input disconnect
-    set net [odb::dbNet_create $block ${root_name}_grt_delay_${count}_y]
-    $net setSigType CLOCK
-    set delay [odb::dbInst_create $block $delay_master ${root_name}_grt_delay_$count]
-    [$delay findITerm A] connect $upstream
-    [$delay findITerm Y] connect $net
-    $input connect $net
-    lassign [$root getLocation] x y
-    $delay setLocation $x $y
-    $delay setPlacementStatus PLACED
+    if {$branch > $mean} {
+      lassign [branch_tap $root_name] first tap driver
+      if {$raised >= 3 || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        utl::warn FLW 971 "global_route: $group stays late, its tap [$tap getName] cannot be raised"
+        return
+      }
+      global_route -start_incremental
+      set parent [[[$driver getInst] findITerm A] getNet]
+      set input [$first findITerm A]
+      $input disconnect
+      $input connect $parent
+      puts "global_route: $group tapped from [$parent getName] instead of [$tap getName]"
+      incr raised
+    } else {
+      global_route -start_incremental
+      set root [$block findInst $root_name]
+      set input [$root findITerm A]
+      set upstream [$input getNet]
+      $input disconnect
+      set net [odb::dbNet_create $block ${root_name}_grt_delay_${count}_y]
+      $net setSigType CLOCK
+      set delay [odb::dbInst_create $block $delay_master ${root_name}_grt_delay_$count]
+      [$delay findITerm A] connect $upstream
+      [$delay findITerm Y] connect $net
+      $input connect $net
+      lassign [$root getLocation] x y
+      $delay setLocation $x $y
+      $delay setPlacementStatus PLACED
+    }
     detailed_placement
     global_route -end_incremental
     estimate_parasitics -global_routing
@@ -65,6 +95,8 @@ proc trim_branch {root_name group} {
 ::clock_groups_report global_route "clock groups on the global routes, before the branches are trimmed"
 trim_branch port_tree_root_buf west_branch
 trim_branch port_tree_far_root_buf far_branch
+estimate_parasitics -placement
+estimate_parasitics -global_routing
 
 # repair on global-route parasitics, each change legalized and rerouted
 # test_mode is held by case analysis, and repair skips a constant net, so its wire across the die stays unbuffered

@@ -18,17 +18,27 @@ set mux [$block findInst u_clocks.u_clock_mux.u_mux]
 set clk_boxes [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes]
 set clk_x [expr {([[lindex $clk_boxes 0] xMin] + [[lindex $clk_boxes 0] xMax]) / 2}]
 set spine_floor [expr {round(([lindex $::floorplan(spine) 1] + 1.0) * $units)}]
+# The rows are cut into segments by the partitions' halos: the root row is the lowest segment above the spine's floor
+# that spans the clk pin's x with room for the mux. In top-16's third attempt the mux stood in a segment picked by its
+# y alone and on the die's site grid, which failed check_placement (DPL-0004, not placed in rows).
+set mux_width [[$mux getMaster] getWidth]
 set root_row ""
 foreach row [$block getRows] {
   lassign [$row getOrigin] row_x row_y
-  if {$row_y >= $spine_floor && ($root_row eq "" || $row_y < [lindex [$root_row getOrigin] 1])} {
+  set box [$row getBBox]
+  if {$row_y < $spine_floor || $clk_x < [$box xMin] || $clk_x + $mux_width > [$box xMax]} {
+    continue
+  }
+  if {$root_row eq "" || $row_y < [lindex [$root_row getOrigin] 1]} {
     set root_row $row
   }
 }
+if {$root_row eq ""} {
+  error "pre_cts: no row above the spine's floor spans the clk pin's x"
+}
 set site_width [[$root_row getSite] getWidth]
-set root_x [expr {($clk_x / $site_width) * $site_width}]
-set root_y [lindex [$root_row getOrigin] 1]
-set mux_width [[$mux getMaster] getWidth]
+lassign [$root_row getOrigin] row_x root_y
+set root_x [expr {$row_x + (($clk_x - $row_x) / $site_width) * $site_width}]
 set mux_height [[$mux getMaster] getHeight]
 for {set step 0} {$step < 200} {incr step} {
   set blocked 0

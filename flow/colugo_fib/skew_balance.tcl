@@ -327,6 +327,110 @@ proc ::skew::unclone_mux {} {
   return $removed
 }
 
+# The partitions on repeater chains of their own from the root net. Once the clock gates have left it, the tree
+# builder's macro tree drives the eight partition pins over an H-tree laid out for 98 sinks: on top-16's placement
+# (trial with the root chain out, slow corner, placement estimate) the clock went from the root west to x 179 um,
+# back east to 309 um and west again to u_bank0's pin at 201 um, about 530 um of wire and 13 buffers, where the pin
+# lies 263 um from the mux, and the partitions' pins came out at 600 to 621 ps. Since the registers keep the
+# partitions' offset, that latency set every register's. Each partition pin is driven instead along its Manhattan
+# path from the root driver, first along the spine, then across to the pin, by BUFx12 repeaters every
+# 90 um, the first beside the root driver so that the root net carries no long wire. The macro tree's
+# buffers left without a load are removed; the balance then brings the partitions to one arrival.
+proc ::skew::partition_tree {} {
+  variable delay_master
+  set step_um 90.0
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set step [expr {round($step_um * $units)}]
+  set master [[ord::get_db] findMaster $delay_master]
+  set root [::skew::root_net]
+  # with the root buffer in, the tree hangs on its output
+  set skew_root [$block findInst skew_root]
+  if {$skew_root ne "NULL"} {
+    set root [[$skew_root findITerm Y] getNet]
+  }
+  lassign [[[$root getFirstOutput] getInst] getLocation] x0 y0
+  set freed {}
+  set built 0
+  set buffers 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne "fib_bank"} {
+      continue
+    }
+    set pin [$inst findITerm clk]
+    set old [$pin getNet]
+    lassign [$pin getAvgXY] ok xp yp
+    if {!$ok} {
+      error "skew_balance: no location for [$inst getName]/clk"
+    }
+    set length [expr {abs($xp - $x0) + abs($yp - $y0)}]
+    # points along the path: at the root, then every step
+    set points [list [list $x0 $y0]]
+    for {set d $step} {$d < $length} {incr d $step} {
+      if {$d <= abs($xp - $x0)} {
+        set px [expr {$x0 + ($xp >= $x0 ? $d : -$d)}]
+        set py $y0
+      } else {
+        set px $xp
+        set rest [expr {$d - abs($xp - $x0)}]
+        set py [expr {$y0 + ($yp >= $y0 ? $rest : -$rest)}]
+      }
+      lappend points [list $px $py]
+    }
+    $pin disconnect
+    set upstream $root
+    foreach point $points {
+      set name skew_bank_$buffers
+      incr buffers
+      set net [odb::dbNet_create $block ${name}_y]
+      $net setSigType CLOCK
+      set buffer [odb::dbInst_create $block $master $name]
+      [$buffer findITerm A] connect $upstream
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation {*}$point
+      $buffer setPlacementStatus PLACED
+      set upstream $net
+    }
+    $pin connect $upstream
+    utl::info FLW 983 [format "skew_balance: %s/clk from %s onto a chain of %d buffers (%.1f um)" [$inst getName] \
+      [$old getName] [llength $points] [expr {$length / double($units)}]]
+    lappend freed $old
+    incr built
+  }
+  # the macro tree's buffers without loads, up to the root
+  set removed 0
+  while {[llength $freed] > 0} {
+    set net [lindex $freed 0]
+    set freed [lrange $freed 1 end]
+    if {$net eq $root} {
+      continue
+    }
+    set has_load 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set has_load 1
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$has_load || $driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set input_net [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    if {$input_net ne "NULL"} {
+      lappend freed $input_net
+    }
+  }
+  puts "skew_balance: $built partitions on chains of their own, $buffers repeaters, $removed macro tree buffers removed"
+  return $built
+}
+
 proc ::skew::root_net {} {
   set mux [[ord::get_db_block] findInst u_clocks.u_clock_mux.u_mux]
   if {$mux eq "NULL"} {
@@ -690,11 +794,16 @@ proc ::skew::balance {tail passes} {
   set offset [expr {$mean - $partition_mean}]
   puts [format "skew_balance: %d partition clock pins, mean %.1f ps, offset %.1f ps" [llength $partitions] \
     $partition_mean $offset]
-  # The offset stands as the tree builder left it; the root's delay chain and the mux's load go after it is taken.
-  # A trial (SKEW_ROOT=1, top-15's last attempt): the registers' span went from 1105.8 to 1407.0 ps to 723.9 to
-  # 1050.2 ps, but no clock gate then found a register tree net early enough to move to, so it stays off until that
-  # is understood.
-  if {[info exists ::env(SKEW_ROOT)] && $::env(SKEW_ROOT)} {
+  # The offset stands as the tree builder left it; the root's delay chain and the mux's load go after it is taken,
+  # and once the gates have moved the partitions go onto chains of their own. SKEW_ROOT=0 leaves all three out.
+  # Trial on top-16's tree (slow corner, placement estimate, after port_tree.tcl and detailed placement, each mode in
+  # a session of its own): with them the port registers sat at a mean of 747.7 ps against 975.8 ps without, the
+  # lookup inputs' worst sum of setup and hold slack came to +3.3 ps (req1_valid) and +17.8 ps (req1_dst[63])
+  # against -14.7 and 0.0 ps, none of 298 inputs below zero against two, and setup WNS -68.6 ps, TNS -1.53 ns against
+  # -94.8 ps, -4.50 ns. In top-15 the clock gates found no register tree net to move to, because the tree stage had
+  # copied and moved the clock mux (see flow/colugo_fib/pre_cts.tcl).
+  set lean [expr {![info exists ::env(SKEW_ROOT)] || $::env(SKEW_ROOT)}]
+  if {$lean} {
     ::skew::strip_root_delay
     ::skew::root_buffer
     estimate_parasitics -placement
@@ -704,6 +813,12 @@ proc ::skew::balance {tail passes} {
   if {[::skew::retap_gates $offset] > 0} {
     estimate_parasitics -placement
     set nodes [::skew::walk $root 0]
+  }
+  if {$lean} {
+    ::skew::partition_tree
+    estimate_parasitics -placement
+    set nodes [::skew::walk $root 0]
+    ::skew::summary "partitions on their own chains" [::skew::groups $nodes $offset]
   }
   if {[::skew::isolate $nodes] > 0} {
     estimate_parasitics -placement
