@@ -19,6 +19,8 @@ module colugo_fib_tb
   localparam int COMMAND_ACCEPT_EDGE = 6;
   localparam int AXI_RESET_QUIET_EDGE = 2;
   localparam int AXI_RELEASE_ACCEPT_EDGE = 4;
+  // a timed CLEAR_TABLE ends at a STATUS read, which adds up to one read's length
+  localparam int BROADCAST_SLACK = 24;
   // clocks
 
   logic clk = 1'b0;
@@ -1630,6 +1632,7 @@ module colugo_fib_tb
     check_host_turn();
     check_hot_banks(keys);
     check_response_burst(keys);
+    check_held_return_buffer(keys, 2, 32);
     check_ecc_sweep();
   endtask
 
@@ -2306,6 +2309,44 @@ module colugo_fib_tb
     end
   endtask
 
+  // one host return buffer held full. Each round sends hits into every other host bank, then a clump into the
+  // target bank, then prefix misses that overtake the backlog and keep the concentrator busy while the clump waits.
+  // Two lone lookups into the target bank make its results eight per round, so the buffer is full at the same pointer
+  // round after round. Each block of rounds starts with one more lookup, which moves that pointer on by one entry.
+  task automatic check_held_return_buffer(int keys [$], int target, int rounds);
+    int by_bank [NUM_BANKS][$];
+    int misses [$];
+    int lone;
+    prefix_view_t pv;
+    logic [18:0] h;
+    foreach (keys[i]) begin
+      pv = prefix_view(key_vrf[keys[i]], key_prefix[keys[i]]);
+      h = tb_host_hash(pv.pid, key_iid[keys[i]]);
+      by_bank[h[2:0]].push_back(keys[i]);
+    end
+    for (int i = 0; i < 32; i++) misses.push_back(add_key(12'hF6F, random64(), random64()));
+    lone = by_bank[target][0];
+    for (int block = 0; block < 4; block++) begin
+      lookup_and_wait(lone);
+      for (int round = 0; round < rounds; round++) begin
+        send_one(0, lone);
+        send_one(0, lone);
+        drain_all_answered($sformatf("lone lookups into host bank %0d", target));
+        random_keys.delete();
+        for (int b = 0; b < NUM_BANKS; b++) if (b != target) foreach (by_bank[b][i]) random_keys.push_back(by_bank[b][i]);
+        sender_random = '{1'b1, 1'b1};
+        wait_cycles(40);
+        for (int i = 0; i < 3; i++) begin
+          for (int lane = 0; lane < 2; lane++) send_one(lane, by_bank[target][$urandom_range(by_bank[target].size() - 1)]);
+        end
+        wait_cycles(2);
+        random_keys = misses;
+        wait_cycles(30);
+        drain_all_answered($sformatf("host bank %0d held full", target));
+      end
+    end
+  endtask
+
   function automatic int sweep_row(int bank, int sram);
     case (sram)
       0: return 100 + bank;
@@ -2597,14 +2638,24 @@ module colugo_fib_tb
     end
   endtask
 
-  // resets on every cycle of the broadcast access loop, then a broadcast that must finish. Then resets released on
-  // either phase of axi_clk, each followed at once by a broadcast to every bank with paired lookups beside it.
+  // resets on every cycle of the broadcast access loop, each followed by a broadcast that must finish and take as
+  // long as one before the resets. Then resets released on either phase of axi_clk, each followed at once by a
+  // broadcast to every bank with paired lookups beside it.
   task automatic check_broadcast_resets();
     longint first;
+    longint reference;
+    longint length;
     sender_random = '{1'b0, 1'b0};
     drain_all_answered("before the broadcast resets");
+    start_clear_table();
+    finish_clear_table("broadcast before the resets");
+    reference = cycle - clear_started;
     hold_answers();
     first = cycle;
+
+    // A reset on the last cycle of one access, or on the next issue, can leave the broadcast completion wrong in a
+    // way that only the length of a later broadcast shows. Every loop after a reset is timed, because a later reset
+    // can hide what an earlier one left.
     for (int delay = 0; delay < 16; delay++) begin
       start_clear_table();
       wait_cycles(120 + delay);
@@ -2612,9 +2663,13 @@ module colugo_fib_tb
       wait_cycles(8);
       finish_core_reset();
       release_answers();
+      start_clear_table();
+      finish_clear_table("broadcast after a reset");
+      length = cycle - clear_started;
+      if (length < reference - BROADCAST_SLACK || length > reference + BROADCAST_SLACK)
+        fail($sformatf("CLEAR_TABLE after a reset %0d cycles into another took %0d cycles, %0d before the resets",
+                       120 + delay, length, reference));
     end
-    start_clear_table();
-    finish_clear_table("broadcast after the resets");
     refresh_all(first, cycle);
     release_answers();
     for (int phase = 0; phase < 2; phase++) begin
