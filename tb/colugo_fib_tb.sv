@@ -2607,7 +2607,8 @@ module colugo_fib_tb
 
   // pairs of prefix misses, one on each lane in one cycle, into two banks on one side of the spine. Both banks see
   // every probe and every broadcast access in the same cycle, so the two lookups of a pair must answer together.
-  task automatic check_bank_pairs(int count, string where);
+  // With clear set, CLEAR_TABLE starts once the first pairs are queued, so that its first access meets them.
+  task automatic check_bank_pairs(int count, string where, bit clear = 0);
     int banks [4][2] = '{'{0, 1}, '{4, 5}, '{2, 3}, '{6, 7}};
     int keys [2][$];
     int compared;
@@ -2623,6 +2624,10 @@ module colugo_fib_tb
       @(negedge clk);
       for (int i = 0; i < count; i++) begin
         for (int lane = 0; lane < 2; lane++) send_one(lane, keys[lane][i % 8]);
+      end
+      if (clear && g == 0) begin
+        while (cycle < core_pin_rise_cycle + COMMAND_ACCEPT_EDGE) axi_edge();
+        start_clear_table();
       end
       drain_all_answered(where);
       pair_watch = 0;
@@ -2678,9 +2683,7 @@ module colugo_fib_tb
       axi_edge();
       wait_cycles(phase);
       finish_core_reset(1, 0);
-      while (cycle < core_pin_rise_cycle + COMMAND_ACCEPT_EDGE) axi_edge();
-      start_clear_table();
-      check_bank_pairs(48, $sformatf("broadcast after a reset on phase %0d", phase));
+      check_bank_pairs(48, $sformatf("broadcast after a reset on phase %0d", phase), 1);
       finish_clear_table("broadcast after a reset");
       check_credit_return();
     end
