@@ -279,15 +279,16 @@ counts standard cells without fill, taps included, and utilization adds the six 
      - 55%
 
    * - top-17
-     - detailed routing, stopped in its second pass (empty build folder, new machine; lean tree, see its record)
-     - -21.4 at global route after repair
-     - -239 at global route
-     - -19.4 at SS at global route
+     - final, GDS written (empty build folder, new machine; lean tree; detailed routing stopped once and run again
+       from its global-route database in the next session, see its record)
+     - -21.4 at global route after repair; -29.0 at SS in sign-off
+     - -239 at global route; -876 in sign-off
+     - -19.4 at SS at global route; -29.9 at FF in sign-off (scan inputs and AXI inputs)
      - 0
-     - not finished
+     - router 0
      - 202,825 design area
      - 72% (with the partitions)
 
-Records: `bank-1 <bank-1.rst>`_, `bank-2 <bank-2.rst>`_, `bank-3 <bank-3.rst>`_, `bank-4 <bank-4.rst>`_, `bank-5 <bank-5.rst>`_, `bank-6 <bank-6.rst>`_, `top-1 <top-1.rst>`_, `top-2 <top-2.rst>`_, `bank-7 <bank-7.rst>`_, `top-3 <top-3.rst>`_, `top-4 <top-4.rst>`_, `top-5 <top-5.rst>`_ (top-6 inside it), `top-7 <top-7.rst>`_, `top-8 <top-8.rst>`_, `top-9 <top-9.rst>`_, `top-10 <top-10.rst>`_, `bank-8 <bank-8.rst>`_, `top-11 <top-11.rst>`_, `bank-9 <bank-9.rst>`_, `top-12 <top-12.rst>`_, `bank-10 <bank-10.rst>`_, `top-14 <top-14.rst>`_ (top-13 inside it), `top-15 <top-15.rst>`_ (stopped at the tree stage), `top-16 <top-16.rst>`_ (stopped in detailed routing), `top-17 <top-17.rst>`_ (stopped in detailed routing).
+Records: `bank-1 <bank-1.rst>`_, `bank-2 <bank-2.rst>`_, `bank-3 <bank-3.rst>`_, `bank-4 <bank-4.rst>`_, `bank-5 <bank-5.rst>`_, `bank-6 <bank-6.rst>`_, `top-1 <top-1.rst>`_, `top-2 <top-2.rst>`_, `bank-7 <bank-7.rst>`_, `top-3 <top-3.rst>`_, `top-4 <top-4.rst>`_, `top-5 <top-5.rst>`_ (top-6 inside it), `top-7 <top-7.rst>`_, `top-8 <top-8.rst>`_, `top-9 <top-9.rst>`_, `top-10 <top-10.rst>`_, `bank-8 <bank-8.rst>`_, `top-11 <top-11.rst>`_, `bank-9 <bank-9.rst>`_, `top-12 <top-12.rst>`_, `bank-10 <bank-10.rst>`_, `top-14 <top-14.rst>`_ (top-13 inside it), `top-15 <top-15.rst>`_ (stopped at the tree stage), `top-16 <top-16.rst>`_ (stopped in detailed routing), `top-17 <top-17.rst>`_ (routed to GDS in a second session).
 
-Sign-off runs: `signoff-bank-1 <signoff-bank-1.rst>`_, `signoff-bank-2 <signoff-bank-2.rst>`_, `signoff-bank-3 <signoff-bank-3.rst>`_ (SIGNOFF PASS), `signoff-bank-4 <signoff-bank-4.rst>`_ (SIGNOFF PASS), `signoff-top-1 <signoff-top-1.rst>`_ (first run of the routed top, misses in signoff/pending), `signoff-bank-5 <signoff-bank-5.rst>`_ (SIGNOFF PASS, from an empty build folder), `signoff-top-2 <signoff-top-2.rst>`_ (the top of top-11), `signoff-bank-6 <signoff-bank-6.rst>`_ (SIGNOFF PASS, bank-9), `signoff-top-3 <signoff-top-3.rst>`_ (first full run on the routed top, top-12), `signoff-top-4 <signoff-top-4.rst>`_ (top-12 after the repair after routing, a trial copy), `signoff-bank-7 <signoff-bank-7.rst>`_ (SIGNOFF PASS, bank-10), `signoff-top-5 <signoff-top-5.rst>`_ (top-14; rtl, ir and clock slew closed, slack and slew open), `signoff-bank-8 <signoff-bank-8.rst>`_ (SIGNOFF PASS, bank-11, new machine). Function run: `mutants-f8ef3e7 <mutants-f8ef3e7.rst>`_ (every mutant caught).
+Sign-off runs: `signoff-bank-1 <signoff-bank-1.rst>`_, `signoff-bank-2 <signoff-bank-2.rst>`_, `signoff-bank-3 <signoff-bank-3.rst>`_ (SIGNOFF PASS), `signoff-bank-4 <signoff-bank-4.rst>`_ (SIGNOFF PASS), `signoff-top-1 <signoff-top-1.rst>`_ (first run of the routed top, misses in signoff/pending), `signoff-bank-5 <signoff-bank-5.rst>`_ (SIGNOFF PASS, from an empty build folder), `signoff-top-2 <signoff-top-2.rst>`_ (the top of top-11), `signoff-bank-6 <signoff-bank-6.rst>`_ (SIGNOFF PASS, bank-9), `signoff-top-3 <signoff-top-3.rst>`_ (first full run on the routed top, top-12), `signoff-top-4 <signoff-top-4.rst>`_ (top-12 after the repair after routing, a trial copy), `signoff-bank-7 <signoff-bank-7.rst>`_ (SIGNOFF PASS, bank-10), `signoff-top-5 <signoff-top-5.rst>`_ (top-14; rtl, ir and clock slew closed, slack and slew open), `signoff-bank-8 <signoff-bank-8.rst>`_ (SIGNOFF PASS, bank-11, new machine), `signoff-top-6 <signoff-top-6.rst>`_ (top-17, the current flow; slack, slew and clock slew open). Function run: `mutants-f8ef3e7 <mutants-f8ef3e7.rst>`_ (every mutant caught).

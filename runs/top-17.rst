@@ -64,8 +64,20 @@ the session's landing and a stopped routing leaves nothing to resume from; the m
 run instead. The global-route stamp and database stand, so ``make top-final`` starts again at detailed routing when
 the build folder is kept.
 
+Detailed routing, run again
+---------------------------
+
+In the next session ``make top-final TOP_CORES=14`` at commit 7c1c7b9 (the same flow files; the commits after a113d51
+change the bench and documents only) found the build folder kept and every stamp up to global route valid, and
+started again at detailed routing from top-17's global-route database at 00:24 UTC. Detailed routing took 2 h 39 min
+at 14 threads: 20,924, 4,858, 3,618, 235, 11, 1, 1 and 0 violations after its passes (45, 55, 27 and 22 minutes for
+the first four). Wire 1,825,190 um, 775,830 vias, design area 202,825 um2 (72%). The final stage and the GDS ended at
+03:32 UTC. The flow's final report, which loads both corners in one session and so mixes the axi_clk latency of the
+two, gives setup -168.4 ps and TNS -9.67 ns on paths between clk and axi_clk; sign-off, one corner at a time, is the
+figure that counts (`signoff-top-6 <signoff-top-6.rst>`_).
+
 Open
 ----
 
-No routed top, GDS or sign-off figure comes from this flow yet. The register tree, balanced within about 30 ps on
-placement estimates, spreads to 715.8 to 796.9 ps on global routes after repair.
+The register tree, balanced within about 30 ps on placement estimates, spreads to 715.8 to 796.9 ps on global routes
+after repair, and the flow does not balance it again there. Sign-off's findings are in signoff-top-6.
