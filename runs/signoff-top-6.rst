@@ -29,8 +29,9 @@ a top built with the kit's slew limit on every pin in its constraints. It ended 
      - 97 pins over the 320 ps slew limit at SS, 78 at TT, 71 at FF, worst ``scan_out[0]`` 1.025 ns and
        ``u_bank3/pfx_req0_data[42]`` 0.977 ns at SS [486, 353, 302 pins, worst 1.278 ns]
    * - clocks
-     - fails 2 of 13 items (slew in each mode at TT), which had no pending row when the run started; the row is
-       added now
+     - fails 2 of 13 items (slew in each mode at TT), which had no pending row when the run started; with the row
+       added, ``signoff run signoff/colugo_fib.toml --only clocks -j 6 --out build/signoff/clocks-6`` (1,159 s)
+       gave OPEN, 11 of 13 items, the same figure
      - clock slew 64.567 ps at TT against 60 ps on 4 of 10,714 clock pins, the worst
        ``u_prefix_concentrator.g_buffer[6].u_buffer.read_pointer[0]/CLK`` on ``clknet_leaf_124_core_clk_regs``, a
        leaf net of 20 registers over about 90 um [51.2 ps, passed]
