@@ -179,19 +179,30 @@ top-route: top-grt
 # Repair round of the routed top, in the chain to GDS (flow/colugo_fib/eco.tcl): flavour swaps for setup, delay cells
 # for hold, slew repair of named nets and a second driver for a named clock net, from the table that
 # scripts/eco_targets.py wrote from a sign-off run (make eco-targets). It reads 5_3_fillcell.odb and writes
-# 5_route.odb, so that it runs again from the same database whenever its inputs change.
+# 5_4_eco_placed.odb, so that it runs again from the same database whenever its inputs change.
 ECO_TARGETS = flow/colugo_fib/eco_targets.tsv
 ECO_SETUP_MARGIN ?= 8
 TOP_ECO_SLEW_MARGIN ?= 30
-.PHONY: top-eco eco-targets
-top-eco: top-route
-	$(call checked_stage,$(TOP_STAMPS)/eco,$(TOP_STAMPS)/route,$(TOP_CONFIG) flow/colugo_fib/eco_extract.tcl \
-	  flow/colugo_fib/eco.tcl $(ECO_TARGETS),$(TOP_RESULTS)/5_route.odb,\
+.PHONY: top-eco-place top-eco eco-targets
+top-eco-place: top-route
+	$(call checked_stage,$(TOP_STAMPS)/eco-place,$(TOP_STAMPS)/route,$(TOP_CONFIG) flow/colugo_fib/eco_extract.tcl \
+	  flow/colugo_fib/eco.tcl flow/colugo_fib/eco_near.tcl $(ECO_TARGETS),$(TOP_RESULTS)/5_4_eco_placed.odb,\
 	  $(TOP_FLOW) $(TOP_LATE) run RUN_SCRIPT=flow/colugo_fib/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
 	  grep -q '^eco_extract: written' $(TOP_WORK)/logs/asap7/colugo_fib/$(TOP_VARIANT)/5_4_eco_extract.log && \
 	  $(TOP_FLOW) $(TOP_LATE) ECO_TARGETS=$(ECO_TARGETS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	    ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) run RUN_SCRIPT=flow/colugo_fib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
-	  grep -q '^eco: written 5_route.odb' $(TOP_WORK)/logs/asap7/colugo_fib/$(TOP_VARIANT)/5_4_eco.log)
+	  grep -q '^eco: written 5_4_eco_placed.odb' $(TOP_WORK)/logs/asap7/colugo_fib/$(TOP_VARIANT)/5_4_eco.log)
+
+# Detailed routing of the repaired placement in a session of its own (flow/colugo_fib/eco_route.tcl), so that a
+# routing that stops restarts from 5_4_eco_placed.odb. ECO_ROUTE = full routes every signal net again from the
+# guides (the default, see the script's head), changed only the changed cells' nets.
+ECO_ROUTE ?= full
+top-eco: top-eco-place
+	$(call checked_stage,$(TOP_STAMPS)/eco,$(TOP_STAMPS)/eco-place,flow/colugo_fib/eco_route.tcl \
+	  flow/colugo_fib/eco_near.tcl,$(TOP_RESULTS)/5_route.odb,\
+	  $(TOP_FLOW) $(TOP_LATE) ECO_ROUTE=$(ECO_ROUTE) run RUN_SCRIPT=flow/colugo_fib/eco_route.tcl \
+	    RUN_LOG_NAME_STEM=5_4_eco_route && \
+	  grep -q '^eco_route: written 5_route.odb' $(TOP_WORK)/logs/asap7/colugo_fib/$(TOP_VARIANT)/5_4_eco_route.log)
 
 # The repair table, from a sign-off run of the routed top before repair (the run reads 6_final.odb, whose wires are
 # those of 5_3_fillcell.odb); written after such a run and committed. A table from a run after repair names cells

@@ -1,5 +1,6 @@
 # Repair round of the routed top, from the table flow/colugo_fib/eco_targets.tsv (written by scripts/eco_targets.py
-# from a sign-off run's timing reports). Reads 5_3_fillcell.odb, writes 5_route.odb, at the slow corner.
+# from a sign-off run's timing reports). Reads 5_3_fillcell.odb, writes
+# 5_4_eco_placed.odb, at the slow corner; flow/colugo_fib/eco_route.tcl routes it and writes 5_route.odb.
 #  1. setup: cells on the worst paths swap to a faster flavour of the same footprint (RVT to LVT to SLVT), until every
 #     endpoint has the margin on the extracted wires (flow/colugo_fib/eco_extract.tcl);
 #     a flavour swap changes no pin or outline, so no wire is routed again for it;
@@ -9,12 +10,9 @@
 #     (set_dont_touch), with a margin, because the extracted wires came out slower than those estimates;
 #  4. clock: each clock net of the table gets a second driver, a copy of its own, for the half of its registers
 #     furthest from the first, driven from the same net;
-#  5. only new and resized cells are legalized; the nets of every changed cell are routed again (incremental global
-#     route, then detailed route). Should detailed routing stop with
-#     DRT-1231 (a pin without an access point), the net of that pin and its cell's neighbours lose their wires too
-#     and detailed routing runs again, at most three times.
-# Extraction for the report comes only after the database is written, because extract_parasitics drops the
-# router's patches.
+#  5. only new and resized cells are legalized; the nets of every changed cell lose their wires and are routed
+#     again in the incremental global route, whose guides the database 5_4_eco_placed.odb keeps for detailed
+#     routing (flow/colugo_fib/eco_route.tcl, a session of its own, so that a routing that stops restarts there).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -399,47 +397,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# neighbours within reach of a cell, for the retry after DRT-1231 (a new or moved cell can take a neighbour pin's
-# access point)
-set bucket [expr {5 * $units}]
-set grid [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isFiller] || [[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  for {set bx [expr {[$box xMin] / $bucket}]} {$bx <= [$box xMax] / $bucket} {incr bx} {
-    dict lappend grid "$bx,[expr {[$box yMin] / $bucket}]" $inst
-  }
-}
-proc neighbour_nets {inst reach} {
-  set found {}
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $reach}]
-  set x1 [expr {[$box xMax] + $reach}]
-  set y0 [expr {[$box yMin] - $reach}]
-  set y1 [expr {[$box yMax] + $reach}]
-  for {set bx [expr {$x0 / $::bucket}]} {$bx <= $x1 / $::bucket} {incr bx} {
-    for {set by [expr {$y0 / $::bucket - 1}]} {$by <= $y1 / $::bucket} {incr by} {
-      if {![dict exists $::grid "$bx,$by"]} {
-        continue
-      }
-      foreach other [dict get $::grid "$bx,$by"] {
-        set obox [$other getBBox]
-        if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} {
-          continue
-        }
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && ![$net isSpecial]} {
-            lappend found $net
-          }
-        }
-      }
-    }
-  }
-  return $found
-}
+source flow/colugo_fib/eco_near.tcl
 # a clock net that gave registers to its copy keeps no cell change of its own
 foreach net $clock_nets {
   dict set changed_nets [$net getName] $net
@@ -469,53 +427,5 @@ dict for {name net} $changed_nets {
 }
 global_route -end_incremental
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty OR_SEED]} {
-  lappend route_args -or_seed $::env(OR_SEED)
-}
-set log_path $::env(LOG_DIR)/5_4_eco.log
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route {*}$route_args} message]} {
-    break
-  }
-  if {$attempt > 3 || ![string match *DRT-1231* $message]} {
-    eco_error "detailed routing stopped: $message"
-  }
-  # the log names the pin, as in "Pin INST/PIN does not have access point"
-  set in [open $log_path]
-  set text [read $in]
-  close $in
-  set pins [regexp -all -inline -line {DRT-1231\][^/\n]*\s(\S+/\S+)} $text]
-  if {[llength $pins] == 0} {
-    eco_error "detailed routing stopped with DRT-1231, and the log names no pin"
-  }
-  set pin_name [lindex $pins end]
-  set inst [$block findInst [file dirname $pin_name]]
-  if {$inst eq "NULL"} {
-    eco_error "DRT-1231 on $pin_name, whose instance is not in the design"
-  }
-  set count 0
-  foreach net [concat [lmap iterm [$inst getITerms] {$iterm getNet}] [neighbour_nets $inst [expr {2 * $units}]]] {
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr count
-    }
-  }
-  puts "eco: detailed routing stopped with DRT-1231 on $pin_name; $count more nets lose their wires, attempt [expr {$attempt + 1}]"
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-puts "eco: written 5_route.odb"
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OBJECTS_DIR)/eco_after.spef
-read_spef $::env(OBJECTS_DIR)/eco_after.spef
-puts "eco: after repair, extracted wires, slow corner"
-report_worst_slack -max -digits 1
-report_tns -digits 1
-report_check_types -max_slew -max_capacitance -violators
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
+puts "eco: written 5_4_eco_placed.odb"
