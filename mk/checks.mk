@@ -18,7 +18,7 @@ CHECK_SLOW_LIBS = $(strip $(call check_libs,SS))
 CHECK_FAST_LIBS = $(strip $(call check_libs,FF))
 
 OWN_CHECKS = bank-check check-scan-bank check-scan-top check-vt-bank check-vt-top check-skew-bank check-skew-top \
-	check-flat-bank check-flat-top check-channels check-ir-copies check-rtl-cones
+	check-flat-bank check-flat-top check-channels check-ir-copies check-rtl-cones check-pick-mutant
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -98,3 +98,9 @@ check-rtl-cones:
 	$(PYTHON) scripts/check_rtl_cones.py --netlist $(CHECK_RTL_NETLIST) --points $(CHECK_RTL_POINTS) \
 	  --rtl-root $(CHECK_RTL_SOURCES) --libs "$(CHECK_SLOW_LIBS)" --bank-lib $(CHECK_BANK_RESULTS)/fib_bank_slow.lib \
 	  --out $(CHECK_RTL_OUT) --threads $(CHECK_THREADS)
+
+# the surviving mutant of the prefix concentrator's pick (term 2 of two_before[15] stuck at 0), proved equivalent to
+# the RTL from reset by k-induction (scripts/prove_pick_two.py); tests/test_prove_pick_two.py also runs a term whose
+# loss is not equivalent and expects the proof to fail
+check-pick-mutant:
+	$(PYTHON) scripts/prove_pick_two.py --term 15 2 --sources 8 --out $(CHECKS_BUILD)/pick_two/term_15_2
