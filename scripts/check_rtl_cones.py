@@ -496,8 +496,11 @@ def build_miters(rtl, netlist, aig, points, copies, out):
 
 
 def prove(job, abc, conflicts, timeout):
-    # a BDD holds a parity in linear size and is tried first with a node limit, then SAT sweeping takes the rest
-    attempts = [("BDD", f"read {job['path']}; collapse -B 100000; strash; &get; &cec -m", timeout / 4),
+    # a BDD holds a parity in linear size and is tried first with a node limit, then SAT sweeping takes the rest;
+    # the limit was 100,000 nodes until the engine's home decode (11 parities of up to 76 key bits, compared with
+    # the access registers) hit it and SAT timed out; with 5,000,000 its miter collapses to 175 nodes in about 30 s
+    # within 70 MB (a scratch run of ABC on that miter of top-17)
+    attempts = [("BDD", f"read {job['path']}; collapse -B 5000000; strash; &get; &cec -m", timeout / 2),
                 ("SAT", f"&r {job['path']}; &cec -m -C {conflicts}", timeout)]
     start = time.time()
     result = "undecided"
