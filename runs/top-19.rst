@@ -31,3 +31,27 @@ On its own extracted wires after routing, at SS, the stage read worst setup slac
 +9.0 ps), and 27 pins over the 320 ps slew limit, led by ``scan_out[0]`` at 1.025 ns (unchanged from top-17), then
 ``scan_out[2]``, ``[3]``, ``[1]`` and ``[4]`` (837 to 695 ps) and wire buffers of the partition inputs (543 to 335
 ps). The slew step had read those five ports at 1.13 to 1.42 ns on placement estimates and did not change them.
+
+Final stage and sign-off
+------------------------
+
+``make top-final TOP_CORES=14`` wrote 6_final (GDS, netlist, SPEF) by 16:16 UTC. Sign-off: `signoff-top-7
+<signoff-top-7.rst>`_, without drc, bench, coverage and mutants. Setup passes at every corner in both modes (+0.25 ps
+at SS; top-17: -29.0 ps) and so does clock slew (46.9 ps; top-17: 64.6 ps at TT). Hold is at -10.3 ps at FF in func
+(19 endpoints; top-17: -29.9 ps, 418) and -11.6 ps at TT in shift (178; top-17: -66.2 ps at SS), most of it on the
+lookup inputs, and slew at 27 pins at SS (top-17: 97), worst the five scan outputs whose buffers sit at the chains'
+tails, 400 to 450 um from their ports.
+
+Own checks on top-19: scan shift, channels, SLVT share (5.5%), port register spread (15.4 ps at SS, 12.3 ps at FF)
+and the cone check (441 of 441) pass; flat timing fails with func setup -33.7 ps at SS (19 endpoints, from
+``u_update_port.bank_req_data[23]`` into the partitions' ``update_arrival[23]``), func hold -18.4 ps and shift hold
+-24.4 ps at FF (top-17: -114.9, -29.9 and -31.3 ps).
+
+What it leaves
+--------------
+
+- A second repair round: the stage reads the routed database before repair (``5_3_fillcell.odb``), so a table from
+  signoff-top-7 names cells that database lacks. The hold misses left are small (about 10 ps) but 189 in shift at FF.
+- The scan output buffers of chains 0 to 4 belong beside their ports, not at the chains' tails; the stitch script
+  places them (``flow/colugo_fib/scan_stitch.tcl``), and a change there reruns the top from placement.
+- drc on top-19's GDS.
