@@ -59,3 +59,9 @@ Own checks on top-19, run beside it (one thread each): ``make check-vt-top`` 71,
 ``make check-channels`` widest 8.208 um, pass; ``make check-skew-top`` 356 port registers at 696.3 to 711.8 ps at SS
 (15.4 ps) and 419.4 to 431.7 ps at FF (12.3 ps), pass; ``make check-scan-top`` 16 chains, 55,929 scan flops shifted at
 10 ns for 3,752 cycles, pass.
+``make check-ir-copies`` bump map pass, worst partition copy 2.089% (14.6 mV, VDD of ``u_bank4``) against 3%, pass;
+``make check-rtl-cones`` on signoff-top-7's points 441 of 441 proved, pass; ``make check-flat-top`` fails: func setup
+-33.7 ps at SS (19 endpoints), func hold -18.4 ps at FF (315), shift hold -24.4 ps at FF (303), against the partition
+alone +65.9, +9.3 and +9.3 ps.
+
+Open: the hold and slew rows; drc on top-19; the goals check needs the bench in the same run.
