@@ -305,8 +305,8 @@ counts standard cells without fill, taps included, and utilization adds the six 
      - -10.3 at FF in sign-off (func, 19 endpoints; shift 189)
      - 0
      - router 0 (nine passes, 3 h 04 min)
-     - not read
-     - not read
+     - 10,093 (the top's standard cells, signoff-top-7)
+     - 71.7% (signoff-top-7)
 
 Records: `bank-1 <bank-1.rst>`_, `bank-2 <bank-2.rst>`_, `bank-3 <bank-3.rst>`_, `bank-4 <bank-4.rst>`_, `bank-5 <bank-5.rst>`_, `bank-6 <bank-6.rst>`_, `top-1 <top-1.rst>`_, `top-2 <top-2.rst>`_, `bank-7 <bank-7.rst>`_, `top-3 <top-3.rst>`_, `top-4 <top-4.rst>`_, `top-5 <top-5.rst>`_ (top-6 inside it), `top-7 <top-7.rst>`_, `top-8 <top-8.rst>`_, `top-9 <top-9.rst>`_, `top-10 <top-10.rst>`_, `bank-8 <bank-8.rst>`_, `top-11 <top-11.rst>`_, `bank-9 <bank-9.rst>`_, `top-12 <top-12.rst>`_, `bank-10 <bank-10.rst>`_, `top-14 <top-14.rst>`_ (top-13 inside it), `top-15 <top-15.rst>`_ (stopped at the tree stage), `top-16 <top-16.rst>`_ (stopped in detailed routing), `top-17 <top-17.rst>`_ (routed to GDS in a second session), `top-18 <top-18.rst>`_ (the repair round after routing; its routing not finished), `top-19 <top-19.rst>`_ (the repair round routed in full, GDS).
 
