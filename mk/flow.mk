@@ -204,15 +204,68 @@ top-eco: top-eco-place
 	    RUN_LOG_NAME_STEM=5_4_eco_route && \
 	  grep -q '^eco_route: written 5_route.odb' $(TOP_WORK)/logs/asap7/colugo_fib/$(TOP_VARIANT)/5_4_eco_route.log)
 
-# The repair table, from a sign-off run of the routed top before repair (the run reads 6_final.odb, whose wires are
-# those of 5_3_fillcell.odb); written after such a run and committed. A table from a run after repair names cells
-# that the database before repair lacks, and the stage stops on the first of them: one round only.
+# Second repair round, in the flow variant eco2: its stage copies the first round's routed database (5_route.odb) in as
+# 5_3_fillcell.odb and runs the same scripts on it, from the table flow/colugo_fib/eco_targets_2.tsv, so that the first
+# round's stages and their stamps stay as they are. After eco.tcl, flow/colugo_fib/scan_out_move.tcl moves the scan
+# output buffers beside their ports (see its head). The final stage, views, checks and sign-off read this variant.
+ECO2_VARIANT = eco2
+ECO2_RESULTS = $(TOP_WORK)/results/asap7/colugo_fib/$(ECO2_VARIANT)
+ECO2_OBJECTS = $(TOP_WORK)/objects/asap7/colugo_fib/$(ECO2_VARIANT)
+ECO2_LOGS = $(TOP_WORK)/logs/asap7/colugo_fib/$(ECO2_VARIANT)
+ECO2_FLOW = $(ORFS_MAKE) DESIGN_CONFIG=flow/colugo_fib/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(ECO2_VARIANT) \
+	NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(TOP_FLOW_ARGS)
+ECO2_TARGETS = flow/colugo_fib/eco_targets_2.tsv
+ECO_SCAN_OUT_DISTANCE ?= 50
+# every signal net is routed again from the guides, as in the first round (see flow/colugo_fib/eco_route.tcl): routing
+# only the changed nets took as long a pass on top-18, and stopped with DRT-1231
+ECO2_ROUTE ?= full
+.PHONY: top-eco2-place top-eco2
+top-eco2-place: top-eco
+	$(call checked_stage,$(TOP_STAMPS)/eco2-place,$(TOP_STAMPS)/eco,$(TOP_CONFIG) flow/colugo_fib/eco_extract.tcl \
+	  flow/colugo_fib/eco.tcl flow/colugo_fib/eco_near.tcl flow/colugo_fib/scan_out_move.tcl $(ECO2_TARGETS),\
+	  $(ECO2_RESULTS)/5_4_eco_placed.odb,\
+	  mkdir -p $(ECO2_RESULTS) $(ECO2_OBJECTS) && cp $(TOP_RESULTS)/5_route.odb $(ECO2_RESULTS)/5_3_fillcell.odb && \
+	  cp $(TOP_RESULTS)/5_route.sdc $(ECO2_RESULTS)/5_route.sdc && \
+	  cp $(TOP_OBJECTS)/floorplan.mk $(TOP_OBJECTS)/floorplan.tcl $(TOP_OBJECTS)/floorplan.json $(ECO2_OBJECTS)/ && \
+	  $(ECO2_FLOW) $(TOP_LATE) run RUN_SCRIPT=flow/colugo_fib/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
+	  grep -q '^eco_extract: written' $(ECO2_LOGS)/5_4_eco_extract.log && \
+	  $(ECO2_FLOW) $(TOP_LATE) ECO_TARGETS=$(ECO2_TARGETS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	    ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) run RUN_SCRIPT=flow/colugo_fib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	  grep -q '^eco: written 5_4_eco_placed.odb' $(ECO2_LOGS)/5_4_eco.log && \
+	  $(ECO2_FLOW) $(TOP_LATE) ECO_SCAN_OUT_DISTANCE=$(ECO_SCAN_OUT_DISTANCE) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
+	    run RUN_SCRIPT=flow/colugo_fib/scan_out_move.tcl RUN_LOG_NAME_STEM=5_4_scan_out_move && \
+	  grep -q '^scan_out_move: written 5_4_eco_placed.odb' $(ECO2_LOGS)/5_4_scan_out_move.log)
+
+top-eco2: top-eco2-place
+	$(call checked_stage,$(TOP_STAMPS)/eco2,$(TOP_STAMPS)/eco2-place,flow/colugo_fib/eco_route.tcl \
+	  flow/colugo_fib/eco_near.tcl,$(ECO2_RESULTS)/5_route.odb,\
+	  $(ECO2_FLOW) $(TOP_LATE) ECO_ROUTE=$(ECO2_ROUTE) run RUN_SCRIPT=flow/colugo_fib/eco_route.tcl \
+	    RUN_LOG_NAME_STEM=5_4_eco_route && \
+	  grep -q '^eco_route: written 5_route.odb' $(ECO2_LOGS)/5_4_eco_route.log)
+
+# the routed top that the final stage, the views, the checks and sign-off read
+TOP_FINAL_RESULTS = $(ECO2_RESULTS)
+TOP_FINAL_OBJECTS = $(ECO2_OBJECTS)
+TOP_FINAL_LOGS = $(ECO2_LOGS)
+TOP_FINAL_FLOW = $(ECO2_FLOW)
+
+# A repair table, from a sign-off run of the routed top, written after such a run and committed. The first round's
+# table (flow/colugo_fib/eco_targets.tsv) came from signoff-top-6 on the database before repair; the second round's
+# (flow/colugo_fib/eco_targets_2.tsv, the default here) from signoff-top-7 on the first round's result, with a hold
+# margin of 4 ps and a setup margin of 5 ps: at the first round's 6 and 8 ps, 169 of the 253 hold misses had no cell
+# that fitted, most of them lookup inputs into the request lanes with 20 to 36 ps of setup slack; at 4 and 5, 115.
+# --odb names a database with the cells that the run judged (fill aside).
 ECO_RUN ?= build/signoff/colugo_fib
-ECO_RUN_NAME ?= signoff-top-6
-ECO_CLOCK_NETS ?= clknet_leaf_124_core_clk_regs
+ECO_RUN_NAME ?= signoff-top-7
+ECO_TABLE ?= $(ECO2_TARGETS)
+ECO_TABLE_ODB ?= $(TOP_RESULTS)/5_route.odb
+ECO_HOLD_MARGIN ?= 4
+ECO_TABLE_SETUP_MARGIN ?= 5
+ECO_CLOCK_NETS ?=
 eco-targets:
 	openroad -python -no_init scripts/eco_targets.py --run $(ECO_RUN) --name $(ECO_RUN_NAME) \
-	  --odb $(TOP_RESULTS)/6_final.odb $(foreach net,$(ECO_CLOCK_NETS),--clock-net $(net)) --out $(ECO_TARGETS)
+	  --hold-margin $(ECO_HOLD_MARGIN) --setup-margin $(ECO_TABLE_SETUP_MARGIN) \
+	  --odb $(ECO_TABLE_ODB) $(foreach net,$(ECO_CLOCK_NETS),--clock-net $(net)) --out $(ECO_TABLE)
 
 # Repair after routing, on a copy of the routed top in the variant eco, outside the chain to GDS: the slew repair of the
 # partition (bank-eco), whose routed wires broke the slew limit on 166 pins of top-11, then port timing on the
@@ -253,20 +306,20 @@ top-eco-ports-trial:
 	  RUN_LOG_NAME_STEM=eco_ports_trial
 
 
-top-final: top-eco
-	$(call checked_stage,$(TOP_STAMPS)/final,$(TOP_STAMPS)/eco,$(TOP_CONFIG) flow/colugo_fib/pre_final.tcl \
-	  $(BANK_RESULTS)/6_final.gds,$(TOP_RESULTS)/6_final.odb,\
-	  $(TOP_FLOW) do-finish do-gds)
+top-final: top-eco2
+	$(call checked_stage,$(TOP_STAMPS)/final,$(TOP_STAMPS)/eco2,$(TOP_CONFIG) flow/colugo_fib/pre_final.tcl \
+	  $(BANK_RESULTS)/6_final.gds,$(TOP_FINAL_RESULTS)/6_final.odb,\
+	  $(TOP_FINAL_FLOW) do-finish do-gds)
 
 # timing views and abstract of the top for the chip, written like the partition's
 top-views: top-final
 	$(call checked_stage,$(TOP_STAMPS)/views,$(TOP_STAMPS)/final,$(TOP_CONFIG) flow/write_views.tcl,\
-	  $(TOP_RESULTS)/colugo_fib_typical.lib,\
-	  rm -f $(TOP_RESULTS)/colugo_fib.lef $(TOP_RESULTS)/colugo_fib_*.lib && \
+	  $(TOP_FINAL_RESULTS)/colugo_fib_typical.lib,\
+	  rm -f $(TOP_FINAL_RESULTS)/colugo_fib.lef $(TOP_FINAL_RESULTS)/colugo_fib_*.lib && \
 	  for corner in slow fast typical; do \
-	    $(TOP_FLOW) ABSTRACT_SOURCE=6_final CORNERS=$$corner \
+	    $(TOP_FINAL_FLOW) ABSTRACT_SOURCE=6_final CORNERS=$$corner \
 	      run RUN_SCRIPT=flow/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
-	    grep -q "^write_views: colugo_fib_$$corner.lib written" $(TOP_WORK)/logs/asap7/colugo_fib/$(TOP_VARIANT)/views_$$corner.log \
+	    grep -q "^write_views: colugo_fib_$$corner.lib written" $(TOP_FINAL_LOGS)/views_$$corner.log \
 	      || exit 1; \
 	  done)
 
@@ -274,7 +327,7 @@ top-views: top-final
 HANDOFF = build/handoff
 handoff: bank-views top-views
 	@for level in fib_bank colugo_fib; do \
-	  if [ $$level = fib_bank ]; then results=$(BANK_RESULTS); else results=$(TOP_RESULTS); fi; \
+	  if [ $$level = fib_bank ]; then results=$(BANK_RESULTS); else results=$(TOP_FINAL_RESULTS); fi; \
 	  mkdir -p $(HANDOFF)/$$level && \
 	  for file in 6_final.gds:$$level.gds $$level.lef:$$level.lef $${level}_slow.lib:$${level}_slow.lib \
 	      $${level}_fast.lib:$${level}_fast.lib $${level}_typical.lib:$${level}_typical.lib 6_final.v:$$level.v \
@@ -296,7 +349,7 @@ bank-picture:
 # layout picture of the routed top, partitions as their abstracts, cell rails, M8 and M9 straps and vias hidden
 top-picture:
 	SNAPSHOT_LEFS=$(abspath $(BANK_RESULTS)/fib_bank.lef) SNAPSHOT_WIDTH=1800 SNAPSHOT_HEIGHT=640 \
-	  $(PYTHON_EXE) flow/snapshot.py $(TOP_RESULTS)/6_final.def $(TOP_OBJECTS)/6_final.png M1 M2 M8 M9 V
+	  $(PYTHON_EXE) flow/snapshot.py $(TOP_FINAL_RESULTS)/6_final.def $(TOP_FINAL_OBJECTS)/6_final.png M1 M2 M8 M9 V
 
 # trial of a clock branch of their own for the port registers, on a copy of the tree database (see runs/top-7.rst)
 TRIAL_RESULTS = $(TOP_WORK)/results/asap7/colugo_fib/porttree
