@@ -262,10 +262,12 @@ ECO_TABLE_ODB ?= $(TOP_RESULTS)/5_route.odb
 ECO_HOLD_MARGIN ?= 4
 ECO_TABLE_SETUP_MARGIN ?= 5
 ECO_CLOCK_NETS ?=
+# --slower-swaps for a later round: on signoff-top-7 it left 100 of the 253 hold misses without a fit, against 115
+ECO_TABLE_ARGS ?=
 eco-targets:
 	openroad -python -no_init scripts/eco_targets.py --run $(ECO_RUN) --name $(ECO_RUN_NAME) \
 	  --hold-margin $(ECO_HOLD_MARGIN) --setup-margin $(ECO_TABLE_SETUP_MARGIN) \
-	  --odb $(ECO_TABLE_ODB) $(foreach net,$(ECO_CLOCK_NETS),--clock-net $(net)) --out $(ECO_TABLE)
+	  --odb $(ECO_TABLE_ODB) $(foreach net,$(ECO_CLOCK_NETS),--clock-net $(net)) $(ECO_TABLE_ARGS) --out $(ECO_TABLE)
 
 # Repair after routing, on a copy of the routed top in the variant eco, outside the chain to GDS: the slew repair of the
 # partition (bank-eco), whose routed wires broke the slew limit on 166 pins of top-11, then port timing on the
