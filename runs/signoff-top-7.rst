@@ -65,3 +65,17 @@ Own checks on top-19, run beside it (one thread each): ``make check-vt-top`` 71,
 alone +65.9, +9.3 and +9.3 ps.
 
 Open: the hold and slew rows; drc on top-19; the goals check needs the bench in the same run.
+
+drc on top-19, a later run of its own
+-------------------------------------
+
+In the next session, ``signoff run signoff/colugo_fib.toml -j 6 --only drc --out build/signoff/drc-8`` ran at commit
+1b9d968 on the same GDS (top-19, ``6_final.gds`` of the variant base), from 18:21 to 20:56 UTC beside the second
+repair round's routing, at the lowest scheduling priority from 18:50. It ended::
+
+    PASS  drc          3 of 3 items passed, 8681 s
+    SIGNOFF PARTIAL colugo_fib (not signed off): 1 passed; not run: (every other check)
+
+Its items: 0 wires, vias or pins of the database missing from the GDS; 0 cells differing between the GDS and the
+database; the deck ran 258 rules on 583 of the die's 2,912 windows with 0 markers outside the 19 rules that stock
+blocks break too (503,177 markers in those, not judged; top-17 in signoff-top-6: 500,389 on 583 windows).
