@@ -78,4 +78,4 @@ repair round's routing, at the lowest scheduling priority from 18:50. It ended::
 
 Its items: 0 wires, vias or pins of the database missing from the GDS; 0 cells differing between the GDS and the
 database; the deck ran 258 rules on 583 of the die's 2,912 windows with 0 markers outside the 19 rules that stock
-blocks break too (503,177 markers in those, not judged; top-17 in signoff-top-6: 500,389 on 583 windows).
+blocks break too (503,177 markers in those, not judged; top-17 in signoff-top-6: 503,132 on 583 windows).
