@@ -1,7 +1,7 @@
 CHECKS_BUILD = build/checks
 CHECK_THREADS ?= 4
 CHECK_BANK_RESULTS ?= build/fib_bank/results/asap7/fib_bank/base
-CHECK_TOP_RESULTS ?= build/colugo_fib/results/asap7/colugo_fib/eco2
+CHECK_TOP_RESULTS ?= build/colugo_fib/results/asap7/colugo_fib/base
 CHECK_BANK_ODB ?= $(CHECK_BANK_RESULTS)/6_final.odb
 CHECK_TOP_ODB ?= $(CHECK_TOP_RESULTS)/6_final.odb
 

@@ -204,10 +204,12 @@ top-eco: top-eco-place
 	    RUN_LOG_NAME_STEM=5_4_eco_route && \
 	  grep -q '^eco_route: written 5_route.odb' $(TOP_WORK)/logs/asap7/colugo_fib/$(TOP_VARIANT)/5_4_eco_route.log)
 
-# Second repair round, in the flow variant eco2: its stage copies the first round's routed database (5_route.odb) in as
-# 5_3_fillcell.odb and runs the same scripts on it, from the table flow/colugo_fib/eco_targets_2.tsv, so that the first
-# round's stages and their stamps stay as they are. After eco.tcl, flow/colugo_fib/scan_out_move.tcl moves the scan
-# output buffers beside their ports (see its head). The final stage, views, checks and sign-off read this variant.
+# Second repair round, in the flow variant eco2, outside the chain to GDS (a trial): its stage copies the first round's
+# routed database (5_route.odb) in as 5_3_fillcell.odb and runs the same scripts on it, from the table
+# flow/colugo_fib/eco_targets_2.tsv, so that the first round's stages and their stamps stay as they are. After eco.tcl,
+# flow/colugo_fib/scan_out_move.tcl moves the scan output buffers beside their ports (see its head). Its run top-20
+# routed clean but missed setup at SS by 240.6 ps on the stage's own extraction, on the functional budget of the scan
+# outputs whose buffers it had moved (runs/top-20.rst), so the final stage reads the first round's result.
 ECO2_VARIANT = eco2
 ECO2_RESULTS = $(TOP_WORK)/results/asap7/colugo_fib/$(ECO2_VARIANT)
 ECO2_OBJECTS = $(TOP_WORK)/objects/asap7/colugo_fib/$(ECO2_VARIANT)
@@ -243,19 +245,20 @@ top-eco2: top-eco2-place
 	    RUN_LOG_NAME_STEM=5_4_eco_route && \
 	  grep -q '^eco_route: written 5_route.odb' $(ECO2_LOGS)/5_4_eco_route.log)
 
-# the routed top that the final stage, the views, the checks and sign-off read
-TOP_FINAL_RESULTS = $(ECO2_RESULTS)
-TOP_FINAL_OBJECTS = $(ECO2_OBJECTS)
-TOP_FINAL_LOGS = $(ECO2_LOGS)
-TOP_FINAL_FLOW = $(ECO2_FLOW)
+# the routed top that the final stage, the views, the checks and sign-off read: the first round's
+TOP_FINAL_RESULTS = $(TOP_RESULTS)
+TOP_FINAL_OBJECTS = $(TOP_OBJECTS)
+TOP_FINAL_LOGS = $(TOP_WORK)/logs/asap7/colugo_fib/$(TOP_VARIANT)
+TOP_FINAL_FLOW = $(TOP_FLOW)
 
 # A repair table, from a sign-off run of the routed top, written after such a run and committed. The first round's
 # table (flow/colugo_fib/eco_targets.tsv) came from signoff-top-6 on the database before repair; the second round's
 # (flow/colugo_fib/eco_targets_2.tsv, the default here) from signoff-top-7 on the first round's result, with a hold
 # margin of 4 ps and a setup margin of 5 ps: at the first round's 6 and 8 ps, 169 of the 253 hold misses had no cell
 # that fitted, most of them lookup inputs into the request lanes with 20 to 36 ps of setup slack; at 4 and 5, 115.
-# --odb names a database with the cells that the run judged (fill aside).
-ECO_RUN ?= build/signoff/colugo_fib
+# --odb names a database with the cells that the run judged (fill aside). ECO_RUN is the folder where signoff-top-7's
+# output was kept once the next run took build/signoff/colugo_fib.
+ECO_RUN ?= build/signoff/colugo_fib-7
 ECO_RUN_NAME ?= signoff-top-7
 ECO_TABLE ?= $(ECO2_TARGETS)
 ECO_TABLE_ODB ?= $(TOP_RESULTS)/5_route.odb
@@ -308,8 +311,8 @@ top-eco-ports-trial:
 	  RUN_LOG_NAME_STEM=eco_ports_trial
 
 
-top-final: top-eco2
-	$(call checked_stage,$(TOP_STAMPS)/final,$(TOP_STAMPS)/eco2,$(TOP_CONFIG) flow/colugo_fib/pre_final.tcl \
+top-final: top-eco
+	$(call checked_stage,$(TOP_STAMPS)/final,$(TOP_STAMPS)/eco,$(TOP_CONFIG) flow/colugo_fib/pre_final.tcl \
 	  $(BANK_RESULTS)/6_final.gds,$(TOP_FINAL_RESULTS)/6_final.odb,\
 	  $(TOP_FINAL_FLOW) do-finish do-gds)
 

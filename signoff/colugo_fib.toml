@@ -4,7 +4,7 @@ patience = 4
 
 # the flow's results; -D results=FOLDER judges a kept copy of an earlier run
 [vars]
-results = "build/colugo_fib/results/asap7/colugo_fib/eco2"
+results = "build/colugo_fib/results/asap7/colugo_fib/base"
 
 [files]
 synth = "$results/1_2_yosys.v"
