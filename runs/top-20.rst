@@ -2,7 +2,7 @@ top-20: a second repair round with the scan outputs moved, routed in full (a tri
 =============================================================================================
 
 ``make top-eco2 TOP_CORES=14`` at commit 5041e6f ran a second repair round on top-19's routed database (``5_route.odb``
-of the variant base, kept in the build folder) from 18:38 to 22:18 UTC. That commit added the round as two stages in
+of the variant base, kept in the build folder) from 18:38 to 22:20 UTC. That commit added the round as two stages in
 the flow variant eco2 (``make top-eco2-place``, ``make top-eco2``): they copy the first round's result in as
 ``5_3_fillcell.odb`` and run the first round's scripts on it, so that the first round's stages and stamps stay as
 they are. The round's table (``flow/colugo_fib/eco_targets_2.tsv``) came from signoff-top-7 with a hold margin of 4 ps
