@@ -60,7 +60,7 @@ signoff-bank: bank-final bank-views
 
 signoff-top: top-final
 	$(MAKE) --no-print-directory bumps
-	$(SIGNOFF) run signoff/colugo_fib.toml -j $(JOBS) --out build/signoff/colugo_fib
+	$(SIGNOFF) run signoff/colugo_fib.toml -D results=$(TOP_FINAL_RESULTS) -j $(JOBS) --out build/signoff/colugo_fib
 
 clean:
 	rm -rf build/*

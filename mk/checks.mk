@@ -1,7 +1,8 @@
 CHECKS_BUILD = build/checks
 CHECK_THREADS ?= 4
 CHECK_BANK_RESULTS ?= build/fib_bank/results/asap7/fib_bank/base
-CHECK_TOP_RESULTS ?= build/colugo_fib/results/asap7/colugo_fib/base
+# the routed top that the final stage read (mk/flow.mk, TOP_ROUND)
+CHECK_TOP_RESULTS ?= $(TOP_FINAL_RESULTS)
 CHECK_BANK_ODB ?= $(CHECK_BANK_RESULTS)/6_final.odb
 CHECK_TOP_ODB ?= $(CHECK_TOP_RESULTS)/6_final.odb
 

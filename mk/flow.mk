@@ -204,12 +204,12 @@ top-eco: top-eco-place
 	    RUN_LOG_NAME_STEM=5_4_eco_route && \
 	  grep -q '^eco_route: written 5_route.odb' $(TOP_WORK)/logs/asap7/colugo_fib/$(TOP_VARIANT)/5_4_eco_route.log)
 
-# Second repair round, in the flow variant eco2, outside the chain to GDS (a trial): its stage copies the first round's
-# routed database (5_route.odb) in as 5_3_fillcell.odb and runs the same scripts on it, from the table
-# flow/colugo_fib/eco_targets_2.tsv, so that the first round's stages and their stamps stay as they are. After eco.tcl,
-# flow/colugo_fib/scan_out_move.tcl moves the scan output buffers beside their ports (see its head). Its run top-20
-# routed clean but missed setup at SS by 240.6 ps on the stage's own extraction, on the functional budget of the scan
-# outputs whose buffers it had moved (runs/top-20.rst), so the final stage reads the first round's result.
+# Second repair round, in the flow variant eco2, outside the chain to GDS until it passes a sign-off run: its stage
+# copies the first round's routed database (5_route.odb) in as 5_3_fillcell.odb and runs the same scripts on it, from
+# the table flow/colugo_fib/eco_targets_2.tsv, so that the first round's stages and their stamps stay as they are.
+# After eco.tcl, flow/colugo_fib/scan_out_repeat.tcl puts a repeater chain on each scan output net whose buffer stands
+# far from its port (see its head). Its first form, which moved the buffers beside their ports (run top-20), routed
+# clean but missed setup at SS by 240.6 ps on the scan outputs' functional budget (runs/top-20.rst).
 ECO2_VARIANT = eco2
 ECO2_RESULTS = $(TOP_WORK)/results/asap7/colugo_fib/$(ECO2_VARIANT)
 ECO2_OBJECTS = $(TOP_WORK)/objects/asap7/colugo_fib/$(ECO2_VARIANT)
@@ -217,14 +217,21 @@ ECO2_LOGS = $(TOP_WORK)/logs/asap7/colugo_fib/$(ECO2_VARIANT)
 ECO2_FLOW = $(ORFS_MAKE) DESIGN_CONFIG=flow/colugo_fib/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(ECO2_VARIANT) \
 	NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(TOP_FLOW_ARGS)
 ECO2_TARGETS = flow/colugo_fib/eco_targets_2.tsv
-ECO_SCAN_OUT_DISTANCE ?= 50
+# scan output nets whose buffer stands further than this from the port get repeaters, one at most this far apart
+# along the spine, of this cell (see flow/colugo_fib/scan_out_repeat.tcl); signoff-top-8 read scan_out[12] and [14]
+# over the slew limit at 225 and 250 um from their ports, and none of those nearer than 200 um
+ECO_SCAN_OUT_DISTANCE ?= 200
+ECO_SCAN_OUT_SPACING ?= 100
+ECO_SCAN_OUT_CELL ?= BUFx4f_ASAP7_75t_L
+# two-pin nets whose load reads over this on the global routes' estimates get repeaters in the same script
+ECO_REPEAT_SLEW ?= 290
 # every signal net is routed again from the guides, as in the first round (see flow/colugo_fib/eco_route.tcl): routing
 # only the changed nets took as long a pass on top-18, and stopped with DRT-1231
 ECO2_ROUTE ?= full
 .PHONY: top-eco2-place top-eco2
 top-eco2-place: top-eco
 	$(call checked_stage,$(TOP_STAMPS)/eco2-place,$(TOP_STAMPS)/eco,$(TOP_CONFIG) flow/colugo_fib/eco_extract.tcl \
-	  flow/colugo_fib/eco.tcl flow/colugo_fib/eco_near.tcl flow/colugo_fib/scan_out_move.tcl $(ECO2_TARGETS),\
+	  flow/colugo_fib/eco.tcl flow/colugo_fib/eco_near.tcl flow/colugo_fib/scan_out_repeat.tcl $(ECO2_TARGETS),\
 	  $(ECO2_RESULTS)/5_4_eco_placed.odb,\
 	  mkdir -p $(ECO2_RESULTS) $(ECO2_OBJECTS) && cp $(TOP_RESULTS)/5_route.odb $(ECO2_RESULTS)/5_3_fillcell.odb && \
 	  cp $(TOP_RESULTS)/5_route.sdc $(ECO2_RESULTS)/5_route.sdc && \
@@ -234,9 +241,11 @@ top-eco2-place: top-eco
 	  $(ECO2_FLOW) $(TOP_LATE) ECO_TARGETS=$(ECO2_TARGETS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	    ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) run RUN_SCRIPT=flow/colugo_fib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
 	  grep -q '^eco: written 5_4_eco_placed.odb' $(ECO2_LOGS)/5_4_eco.log && \
-	  $(ECO2_FLOW) $(TOP_LATE) ECO_SCAN_OUT_DISTANCE=$(ECO_SCAN_OUT_DISTANCE) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
-	    run RUN_SCRIPT=flow/colugo_fib/scan_out_move.tcl RUN_LOG_NAME_STEM=5_4_scan_out_move && \
-	  grep -q '^scan_out_move: written 5_4_eco_placed.odb' $(ECO2_LOGS)/5_4_scan_out_move.log)
+	  $(ECO2_FLOW) $(TOP_LATE) ECO_SCAN_OUT_DISTANCE=$(ECO_SCAN_OUT_DISTANCE) ECO_SCAN_OUT_SPACING=$(ECO_SCAN_OUT_SPACING) \
+	    ECO_SCAN_OUT_CELL=$(ECO_SCAN_OUT_CELL) ECO_REPEAT_SLEW=$(ECO_REPEAT_SLEW) \
+	    run RUN_SCRIPT=flow/colugo_fib/scan_out_repeat.tcl \
+	    RUN_LOG_NAME_STEM=5_4_scan_out_repeat && \
+	  grep -q '^scan_out_repeat: written 5_4_eco_placed.odb' $(ECO2_LOGS)/5_4_scan_out_repeat.log)
 
 top-eco2: top-eco2-place
 	$(call checked_stage,$(TOP_STAMPS)/eco2,$(TOP_STAMPS)/eco2-place,flow/colugo_fib/eco_route.tcl \
@@ -245,28 +254,46 @@ top-eco2: top-eco2-place
 	    RUN_LOG_NAME_STEM=5_4_eco_route && \
 	  grep -q '^eco_route: written 5_route.odb' $(ECO2_LOGS)/5_4_eco_route.log)
 
-# the routed top that the final stage, the views, the checks and sign-off read: the first round's
+# the routed top that the final stage, the views, the checks and sign-off read: the first repair round's (TOP_ROUND =
+# 1) or the second's (2)
+TOP_ROUND ?= 1
+ifeq ($(TOP_ROUND),2)
+TOP_FINAL_RESULTS = $(ECO2_RESULTS)
+TOP_FINAL_OBJECTS = $(ECO2_OBJECTS)
+TOP_FINAL_LOGS = $(ECO2_LOGS)
+TOP_FINAL_FLOW = $(ECO2_FLOW)
+TOP_ROUTED = top-eco2
+TOP_ROUTED_STAMP = $(TOP_STAMPS)/eco2
+# sign-off reads the synthesized netlist beside the final database
+TOP_FINAL_PREP = cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(ECO2_RESULTS)/ && $(nothing)
+else ifeq ($(TOP_ROUND),1)
 TOP_FINAL_RESULTS = $(TOP_RESULTS)
 TOP_FINAL_OBJECTS = $(TOP_OBJECTS)
 TOP_FINAL_LOGS = $(TOP_WORK)/logs/asap7/colugo_fib/$(TOP_VARIANT)
 TOP_FINAL_FLOW = $(TOP_FLOW)
+TOP_ROUTED = top-eco
+TOP_ROUTED_STAMP = $(TOP_STAMPS)/eco
+TOP_FINAL_PREP =
+else
+$(error TOP_ROUND is 1 or 2)
+endif
 
 # A repair table, from a sign-off run of the routed top, written after such a run and committed. The first round's
 # table (flow/colugo_fib/eco_targets.tsv) came from signoff-top-6 on the database before repair; the second round's
-# (flow/colugo_fib/eco_targets_2.tsv, the default here) from signoff-top-7 on the first round's result, with a hold
-# margin of 4 ps and a setup margin of 5 ps: at the first round's 6 and 8 ps, 169 of the 253 hold misses had no cell
-# that fitted, most of them lookup inputs into the request lanes with 20 to 36 ps of setup slack; at 4 and 5, 115.
-# --odb names a database with the cells that the run judged (fill aside). ECO_RUN is the folder where signoff-top-7's
+# (flow/colugo_fib/eco_targets_2.tsv, the default here) from signoff-top-8 on the first round's result, with a hold
+# margin of 4 ps and a setup margin of 5 ps: at the first round's 6 and 8 ps, 169 of the 253 hold misses of
+# signoff-top-7 had no cell that fitted, most of them lookup inputs into the request lanes with 20 to 36 ps of setup
+# slack; at 4 and 5, 115; with --slower-swaps, 100; with --faster-swaps too, 42 (the committed table).
+# --odb names a database with the cells that the run judged (fill aside). ECO_RUN is the folder where signoff-top-8's
 # output was kept once the next run took build/signoff/colugo_fib.
-ECO_RUN ?= build/signoff/colugo_fib-7
-ECO_RUN_NAME ?= signoff-top-7
+ECO_RUN ?= build/signoff/colugo_fib-8
+ECO_RUN_NAME ?= signoff-top-8
 ECO_TABLE ?= $(ECO2_TARGETS)
 ECO_TABLE_ODB ?= $(TOP_RESULTS)/5_route.odb
 ECO_HOLD_MARGIN ?= 4
 ECO_TABLE_SETUP_MARGIN ?= 5
 ECO_CLOCK_NETS ?=
-# --slower-swaps for a later round: on signoff-top-7 it left 100 of the 253 hold misses without a fit, against 115
-ECO_TABLE_ARGS ?=
+ECO_TABLE_ARGS ?= --slower-swaps --faster-swaps
 eco-targets:
 	openroad -python -no_init scripts/eco_targets.py --run $(ECO_RUN) --name $(ECO_RUN_NAME) \
 	  --hold-margin $(ECO_HOLD_MARGIN) --setup-margin $(ECO_TABLE_SETUP_MARGIN) \
@@ -311,10 +338,10 @@ top-eco-ports-trial:
 	  RUN_LOG_NAME_STEM=eco_ports_trial
 
 
-top-final: top-eco
-	$(call checked_stage,$(TOP_STAMPS)/final,$(TOP_STAMPS)/eco,$(TOP_CONFIG) flow/colugo_fib/pre_final.tcl \
+top-final: $(TOP_ROUTED)
+	$(call checked_stage,$(TOP_STAMPS)/final,$(TOP_ROUTED_STAMP),$(TOP_CONFIG) flow/colugo_fib/pre_final.tcl \
 	  $(BANK_RESULTS)/6_final.gds,$(TOP_FINAL_RESULTS)/6_final.odb,\
-	  $(TOP_FINAL_FLOW) do-finish do-gds)
+	  $(TOP_FINAL_PREP)$(TOP_FINAL_FLOW) do-finish do-gds)
 
 # timing views and abstract of the top for the chip, written like the partition's
 top-views: top-final

@@ -1,6 +1,6 @@
 IR_BUILD = build/ir
 IR_BUMPS = signoff/colugo_fib.bumps.toml
-IR_TOP_RESULTS ?= build/colugo_fib/results/asap7/colugo_fib/base
+IR_TOP_RESULTS ?= $(TOP_FINAL_RESULTS)
 IR_TOP_ODB ?= $(IR_TOP_RESULTS)/6_final.odb
 IR_TOP_REPORT ?= build/signoff/colugo_fib/report.json
 IR_BANK_RESULTS ?= build/fib_bank/results/asap7/fib_bank/base
