@@ -204,12 +204,14 @@ top-eco: top-eco-place
 	    RUN_LOG_NAME_STEM=5_4_eco_route && \
 	  grep -q '^eco_route: written 5_route.odb' $(TOP_WORK)/logs/asap7/colugo_fib/$(TOP_VARIANT)/5_4_eco_route.log)
 
-# Second repair round, in the flow variant eco2, outside the chain to GDS until it passes a sign-off run: its stage
-# copies the first round's routed database (5_route.odb) in as 5_3_fillcell.odb and runs the same scripts on it, from
-# the table flow/colugo_fib/eco_targets_2.tsv, so that the first round's stages and their stamps stay as they are.
-# After eco.tcl, flow/colugo_fib/scan_out_repeat.tcl puts a repeater chain on each scan output net whose buffer stands
-# far from its port (see its head). Its first form, which moved the buffers beside their ports (run top-20), routed
-# clean but missed setup at SS by 240.6 ps on the scan outputs' functional budget (runs/top-20.rst).
+# Second repair round, in the flow variant eco2, in the chain to GDS (TOP_ROUND below): its stage copies the first
+# round's routed database (5_route.odb) in as 5_3_fillcell.odb and runs the same scripts on it, from the table
+# flow/colugo_fib/eco_targets_2.tsv, so that the first round's stages and their stamps stay as they are. After
+# eco.tcl, flow/colugo_fib/scan_out_repeat.tcl puts a repeater chain on each scan output net whose buffer stands far
+# from its port, and on long nets over the slew limit (see its head). Its first form, which moved the buffers beside
+# their ports (run top-20), routed clean but missed setup at SS by 240.6 ps on the scan outputs' functional budget
+# (runs/top-20.rst); the committed form (run top-21) took sign-off's slew misses from 27 pins to 7 and its hold misses
+# at FF from 189 endpoints to 10 (signoff-top-9 against signoff-top-8).
 ECO2_VARIANT = eco2
 ECO2_RESULTS = $(TOP_WORK)/results/asap7/colugo_fib/$(ECO2_VARIANT)
 ECO2_OBJECTS = $(TOP_WORK)/objects/asap7/colugo_fib/$(ECO2_VARIANT)
@@ -255,8 +257,8 @@ top-eco2: top-eco2-place
 	  grep -q '^eco_route: written 5_route.odb' $(ECO2_LOGS)/5_4_eco_route.log)
 
 # the routed top that the final stage, the views, the checks and sign-off read: the first repair round's (TOP_ROUND =
-# 1) or the second's (2)
-TOP_ROUND ?= 1
+# 1, top-19) or the second's (2, top-21, the default)
+TOP_ROUND ?= 2
 ifeq ($(TOP_ROUND),2)
 TOP_FINAL_RESULTS = $(ECO2_RESULTS)
 TOP_FINAL_OBJECTS = $(ECO2_OBJECTS)
