@@ -230,31 +230,63 @@ ECO_REPEAT_SLEW ?= 290
 # every signal net is routed again from the guides, as in the first round (see flow/colugo_fib/eco_route.tcl): routing
 # only the changed nets took as long a pass on top-18, and stopped with DRT-1231
 ECO2_ROUTE ?= full
-.PHONY: top-eco2-place top-eco2
-top-eco2-place: top-eco
-	$(call checked_stage,$(TOP_STAMPS)/eco2-place,$(TOP_STAMPS)/eco,$(TOP_CONFIG) flow/colugo_fib/eco_extract.tcl \
-	  flow/colugo_fib/eco.tcl flow/colugo_fib/eco_near.tcl flow/colugo_fib/scan_out_repeat.tcl $(ECO2_TARGETS),\
-	  $(ECO2_RESULTS)/5_4_eco_placed.odb,\
-	  mkdir -p $(ECO2_RESULTS) $(ECO2_OBJECTS) && cp $(TOP_RESULTS)/5_route.odb $(ECO2_RESULTS)/5_3_fillcell.odb && \
-	  cp $(TOP_RESULTS)/5_route.sdc $(ECO2_RESULTS)/5_route.sdc && \
-	  cp $(TOP_OBJECTS)/floorplan.mk $(TOP_OBJECTS)/floorplan.tcl $(TOP_OBJECTS)/floorplan.json $(ECO2_OBJECTS)/ && \
-	  $(ECO2_FLOW) $(TOP_LATE) run RUN_SCRIPT=flow/colugo_fib/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
-	  grep -q '^eco_extract: written' $(ECO2_LOGS)/5_4_eco_extract.log && \
-	  $(ECO2_FLOW) $(TOP_LATE) ECO_TARGETS=$(ECO2_TARGETS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+# One repair round after the first: $(1) the round's variant (and stamp name), $(2) the stamp of the round before,
+# $(3) its results, $(4) the round's results, $(5) its objects, $(6) its logs, $(7) its flow command, $(8) its table,
+# $(9) the slew over which scan_out_repeat.tcl repeats long nets
+define repair_round_place
+	$(call checked_stage,$(TOP_STAMPS)/$(1)-place,$(TOP_STAMPS)/$(2),$(TOP_CONFIG) flow/colugo_fib/eco_extract.tcl \
+	  flow/colugo_fib/eco.tcl flow/colugo_fib/eco_near.tcl flow/colugo_fib/scan_out_repeat.tcl $(8),\
+	  $(4)/5_4_eco_placed.odb,\
+	  mkdir -p $(4) $(5) && cp $(3)/5_route.odb $(4)/5_3_fillcell.odb && \
+	  cp $(3)/5_route.sdc $(4)/5_route.sdc && \
+	  cp $(TOP_OBJECTS)/floorplan.mk $(TOP_OBJECTS)/floorplan.tcl $(TOP_OBJECTS)/floorplan.json $(5)/ && \
+	  $(7) $(TOP_LATE) run RUN_SCRIPT=flow/colugo_fib/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
+	  grep -q '^eco_extract: written' $(6)/5_4_eco_extract.log && \
+	  $(7) $(TOP_LATE) ECO_TARGETS=$(8) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	    ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) run RUN_SCRIPT=flow/colugo_fib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
-	  grep -q '^eco: written 5_4_eco_placed.odb' $(ECO2_LOGS)/5_4_eco.log && \
-	  $(ECO2_FLOW) $(TOP_LATE) ECO_SCAN_OUT_DISTANCE=$(ECO_SCAN_OUT_DISTANCE) ECO_SCAN_OUT_SPACING=$(ECO_SCAN_OUT_SPACING) \
-	    ECO_SCAN_OUT_CELL=$(ECO_SCAN_OUT_CELL) ECO_REPEAT_SLEW=$(ECO_REPEAT_SLEW) \
+	  grep -q '^eco: written 5_4_eco_placed.odb' $(6)/5_4_eco.log && \
+	  $(7) $(TOP_LATE) ECO_SCAN_OUT_DISTANCE=$(ECO_SCAN_OUT_DISTANCE) ECO_SCAN_OUT_SPACING=$(ECO_SCAN_OUT_SPACING) \
+	    ECO_SCAN_OUT_CELL=$(ECO_SCAN_OUT_CELL) ECO_REPEAT_SLEW=$(9) \
 	    run RUN_SCRIPT=flow/colugo_fib/scan_out_repeat.tcl \
 	    RUN_LOG_NAME_STEM=5_4_scan_out_repeat && \
-	  grep -q '^scan_out_repeat: written 5_4_eco_placed.odb' $(ECO2_LOGS)/5_4_scan_out_repeat.log)
+	  grep -q '^scan_out_repeat: written 5_4_eco_placed.odb' $(6)/5_4_scan_out_repeat.log)
+endef
+
+# detailed routing of a round: $(1) the round, $(2) its results, $(3) its logs, $(4) its flow command, $(5) ECO_ROUTE
+define repair_round_route
+	$(call checked_stage,$(TOP_STAMPS)/$(1),$(TOP_STAMPS)/$(1)-place,flow/colugo_fib/eco_route.tcl \
+	  flow/colugo_fib/eco_near.tcl,$(2)/5_route.odb,\
+	  $(4) $(TOP_LATE) ECO_ROUTE=$(5) run RUN_SCRIPT=flow/colugo_fib/eco_route.tcl \
+	    RUN_LOG_NAME_STEM=5_4_eco_route && \
+	  grep -q '^eco_route: written 5_route.odb' $(3)/5_4_eco_route.log)
+endef
+
+.PHONY: top-eco2-place top-eco2 top-eco3-place top-eco3
+top-eco2-place: top-eco
+	$(call repair_round_place,eco2,eco,$(TOP_RESULTS),$(ECO2_RESULTS),$(ECO2_OBJECTS),$(ECO2_LOGS),$(ECO2_FLOW),$(ECO2_TARGETS),$(ECO_REPEAT_SLEW))
 
 top-eco2: top-eco2-place
-	$(call checked_stage,$(TOP_STAMPS)/eco2,$(TOP_STAMPS)/eco2-place,flow/colugo_fib/eco_route.tcl \
-	  flow/colugo_fib/eco_near.tcl,$(ECO2_RESULTS)/5_route.odb,\
-	  $(ECO2_FLOW) $(TOP_LATE) ECO_ROUTE=$(ECO2_ROUTE) run RUN_SCRIPT=flow/colugo_fib/eco_route.tcl \
-	    RUN_LOG_NAME_STEM=5_4_eco_route && \
-	  grep -q '^eco_route: written 5_route.odb' $(ECO2_LOGS)/5_4_eco_route.log)
+	$(call repair_round_route,eco2,$(ECO2_RESULTS),$(ECO2_LOGS),$(ECO2_FLOW),$(ECO2_ROUTE))
+
+# Third repair round, in the flow variant eco3, on the second round's routed result, from a table of signoff-top-9
+# (flow/colugo_fib/eco_targets_3.tsv: make eco-targets ECO_RUN=build/signoff/colugo_fib-9 ECO_RUN_NAME=signoff-top-9
+# ECO_TABLE=flow/colugo_fib/eco_targets_3.tsv ECO_TABLE_ODB=$(ECO2_RESULTS)/5_route.odb ECO_HOLD_MARGIN=6; 11 hold
+# rows, every miss with a fit, and 7 slew pins), with long nets repeated from 250 ps on the global routes' estimates:
+# of the 7 pins over the slew limit in signoff-top-9, the three standard-cell ones read under 290 ps there and were
+# left. Outside the chain to GDS until it has run (TOP_ROUND = 3 takes it); not run yet.
+ECO3_VARIANT = eco3
+ECO3_RESULTS = $(TOP_WORK)/results/asap7/colugo_fib/$(ECO3_VARIANT)
+ECO3_OBJECTS = $(TOP_WORK)/objects/asap7/colugo_fib/$(ECO3_VARIANT)
+ECO3_LOGS = $(TOP_WORK)/logs/asap7/colugo_fib/$(ECO3_VARIANT)
+ECO3_FLOW = $(ORFS_MAKE) DESIGN_CONFIG=flow/colugo_fib/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(ECO3_VARIANT) \
+	NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(TOP_FLOW_ARGS)
+ECO3_TARGETS = flow/colugo_fib/eco_targets_3.tsv
+ECO3_REPEAT_SLEW ?= 250
+top-eco3-place: top-eco2
+	$(call repair_round_place,eco3,eco2,$(ECO2_RESULTS),$(ECO3_RESULTS),$(ECO3_OBJECTS),$(ECO3_LOGS),$(ECO3_FLOW),$(ECO3_TARGETS),$(ECO3_REPEAT_SLEW))
+
+top-eco3: top-eco3-place
+	$(call repair_round_route,eco3,$(ECO3_RESULTS),$(ECO3_LOGS),$(ECO3_FLOW),$(ECO2_ROUTE))
 
 # the routed top that the final stage, the views, the checks and sign-off read: the first repair round's (TOP_ROUND =
 # 1, top-19) or the second's (2, top-21, the default)
@@ -268,6 +300,14 @@ TOP_ROUTED = top-eco2
 TOP_ROUTED_STAMP = $(TOP_STAMPS)/eco2
 # sign-off reads the synthesized netlist beside the final database
 TOP_FINAL_PREP = cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(ECO2_RESULTS)/ && $(nothing)
+else ifeq ($(TOP_ROUND),3)
+TOP_FINAL_RESULTS = $(ECO3_RESULTS)
+TOP_FINAL_OBJECTS = $(ECO3_OBJECTS)
+TOP_FINAL_LOGS = $(ECO3_LOGS)
+TOP_FINAL_FLOW = $(ECO3_FLOW)
+TOP_ROUTED = top-eco3
+TOP_ROUTED_STAMP = $(TOP_STAMPS)/eco3
+TOP_FINAL_PREP = cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(ECO3_RESULTS)/ && $(nothing)
 else ifeq ($(TOP_ROUND),1)
 TOP_FINAL_RESULTS = $(TOP_RESULTS)
 TOP_FINAL_OBJECTS = $(TOP_OBJECTS)
@@ -277,7 +317,7 @@ TOP_ROUTED = top-eco
 TOP_ROUTED_STAMP = $(TOP_STAMPS)/eco
 TOP_FINAL_PREP =
 else
-$(error TOP_ROUND is 1 or 2)
+$(error TOP_ROUND is 1, 2 or 3)
 endif
 
 # A repair table, from a sign-off run of the routed top, written after such a run and committed. The first round's
