@@ -76,7 +76,8 @@ output among them.
 Own checks on top-21 (``TOP_ROUND=2``, one thread each, beside the sign-off run): scan shift through all 16 chains
 with the repeaters on the scan outputs (55,929 of 55,929 scan flops at 10 ns for 3,752 cycles, 0 wrong bits) passes;
 SLVT share 5.8% of 71,562 standard cells, channels (widest 8.208 um) and port register spread (15.6 ps at SS, 697.7 to 713.3 ps; 12.5 ps at FF) pass;
-the drop at each partition copy passes (worst 2.089%, 14.6 mV on VDD of ``u_bank4``, with signoff-top-9's power;
+the cone check proves 441 of 441 registers with signoff-top-9's points (80 s); the drop at each partition copy
+passes (worst 2.089%, 14.6 mV on VDD of ``u_bank4``, with signoff-top-9's power;
 top-19: 2.089%); flat timing fails with func setup -25.4 ps at SS (12 endpoints), func hold -10.7 ps at FF (309) and
 shift hold -15.1 ps at FF (top-19: -33.7, -18.4 and -24.4 ps).
 
