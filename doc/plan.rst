@@ -699,10 +699,15 @@ The top's own power is on M8 and M9 only, and M7 carries no power strap. The M9 
 partitions' pitch divided by 36 (6.324 um), 1.6 um wide with 0.4 um between VSS and VDD, and a pair straddles each
 partition's centre, where the partition draws its current from its M6 supply pins. Stacked vias join the M9 straps to
 those pins with every cut that fits, and to the spine's M6 straps with four columns of cuts, which leaves most of the
-M7 tracks under each strap to signals. M8 straps, 1.5 um wide on the 5.4 um pitch of the spine's M6 straps and in the
-band between them, cross the spine and join the M9 straps. The south pins keep 0.4 um clear of every M9 strap, since
-the stacked vias below it block M7. The platform's RC setting has no M8 and M9, so the final report's hook sets them
-from the platform's extraction rules. Bumps lie on a 50 um grid over the die, alternating VDD and VSS as a
+M7 tracks under each strap to signals. M8 straps, 1.5 um wide with 0.4 um between VSS and VDD, join the M9 straps
+with a via at every crossing of their own net. Across the spine they lie on the 5.4 um pitch of its M6 straps, in the
+band between them. Over each partition a pair lies in each of the 19 bands between the partition's M6 supply pins,
+where no stacked via lands, and runs the partition's width, so that the current drawn at its centre spreads to every
+M9 strap above it. pdngen does not build the partitions' M8: in their macro grid it blocked the stacked vias, and a
+core grid stops at each partition. flow/colugo_fib/grid_m8.tcl adds those straps to the routed top in the repair round
+after routing, which does not touch the signals, since they end at M7. The south pins keep 0.4 um clear of every M9
+strap, since the stacked vias below it block M7. The platform's RC setting has no M8 and M9, so the final report's
+hook sets them from the platform's extraction rules. Bumps lie on a 50 um grid over the die, alternating VDD and VSS as a
 checkerboard, each a 16 um pad fed at five points on the M9 strap of its own net nearest its site
 (scripts/bump_map.py, which writes the sign-off configuration's power sources).
 

@@ -97,7 +97,7 @@ check-top-grid:
 check-top-grid-cases:
 	@mkdir -p $(CHECKS_BUILD)/top_grid
 	@status=0; \
-	for case in m7_strap pin_on_strap; do \
+	for case in m7_strap pin_on_strap no_m8; do \
 	  openroad -python tests/cases/top_grid/make_bad.py --odb $(CHECK_TOP_ODB) --case $$case \
 	    --out $(CHECKS_BUILD)/top_grid/$$case.odb > $(CHECKS_BUILD)/top_grid/$$case.make.txt 2>&1 || { echo "$$case: not made"; status=1; continue; }; \
 	  if openroad -python scripts/check_top_grid.py --odb $(CHECKS_BUILD)/top_grid/$$case.odb > $(CHECKS_BUILD)/top_grid/$$case.txt 2>&1; \

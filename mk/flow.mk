@@ -233,10 +233,11 @@ ECO_REPEAT_SLEW ?= 290
 ECO2_ROUTE ?= full
 # One repair round after the first: $(1) the round's variant (and stamp name), $(2) the stamp of the round before,
 # $(3) its results, $(4) the round's results, $(5) its objects, $(6) its logs, $(7) its flow command, $(8) its table,
-# $(9) the slew over which scan_out_repeat.tcl repeats long nets
+# $(9) the slew over which scan_out_repeat.tcl repeats long nets, $(10) grid_m8 for the M8 straps over the partitions
 define repair_round_place
 	$(call checked_stage,$(TOP_STAMPS)/$(1)-place,$(TOP_STAMPS)/$(2),$(TOP_CONFIG) flow/colugo_fib/eco_extract.tcl \
-	  flow/colugo_fib/eco.tcl flow/colugo_fib/eco_near.tcl flow/colugo_fib/scan_out_repeat.tcl $(8),\
+	  flow/colugo_fib/eco.tcl flow/colugo_fib/eco_near.tcl flow/colugo_fib/scan_out_repeat.tcl $(8) \
+	  $(if $(10),flow/colugo_fib/grid_m8.tcl),\
 	  $(4)/5_4_eco_placed.odb,\
 	  mkdir -p $(4) $(5) && cp $(3)/5_route.odb $(4)/5_3_fillcell.odb && \
 	  cp $(3)/5_route.sdc $(4)/5_route.sdc && \
@@ -250,7 +251,9 @@ define repair_round_place
 	    ECO_SCAN_OUT_CELL=$(ECO_SCAN_OUT_CELL) ECO_REPEAT_SLEW=$(9) \
 	    run RUN_SCRIPT=flow/colugo_fib/scan_out_repeat.tcl \
 	    RUN_LOG_NAME_STEM=5_4_scan_out_repeat && \
-	  grep -q '^scan_out_repeat: written 5_4_eco_placed.odb' $(6)/5_4_scan_out_repeat.log)
+	  grep -q '^scan_out_repeat: written 5_4_eco_placed.odb' $(6)/5_4_scan_out_repeat.log \
+	  $(if $(10),&& $(7) $(TOP_LATE) run RUN_SCRIPT=flow/colugo_fib/grid_m8.tcl RUN_LOG_NAME_STEM=5_4_grid_m8 && \
+	    grep -q '^grid_m8: written 5_4_eco_placed.odb' $(6)/5_4_grid_m8.log))
 endef
 
 # detailed routing of a round: $(1) the round, $(2) its results, $(3) its logs, $(4) its flow command, $(5) ECO_ROUTE
@@ -289,10 +292,37 @@ top-eco3-place: top-eco2
 top-eco3: top-eco3-place
 	$(call repair_round_route,eco3,$(ECO3_RESULTS),$(ECO3_LOGS),$(ECO3_FLOW),$(ECO2_ROUTE))
 
-# the routed top that the final stage, the views, the checks and sign-off read: the route stage's (TOP_ROUND = 0,
-# the default), or that of a repair round after routing (1 to 3), whose tables name the cells of an earlier netlist
-TOP_ROUND ?= 0
-ifeq ($(TOP_ROUND),0)
+# Repair round of top-22, in the flow variant eco4, on the route stage's result: the second round's scripts from a
+# table of signoff-top-10 (flow/colugo_fib/eco_targets_4.tsv: make eco-targets ECO_RUN=build/signoff/colugo_fib-10
+# ECO_RUN_NAME=signoff-top-10 ECO_TABLE=flow/colugo_fib/eco_targets_4.tsv ECO_TABLE_ODB=$(TOP_RESULTS)/5_route.odb),
+# then the M8 straps over the partitions (flow/colugo_fib/grid_m8.tcl), then a full detailed route.
+ECO4_VARIANT = eco4
+ECO4_RESULTS = $(TOP_WORK)/results/asap7/colugo_fib/$(ECO4_VARIANT)
+ECO4_OBJECTS = $(TOP_WORK)/objects/asap7/colugo_fib/$(ECO4_VARIANT)
+ECO4_LOGS = $(TOP_WORK)/logs/asap7/colugo_fib/$(ECO4_VARIANT)
+ECO4_FLOW = $(ORFS_MAKE) DESIGN_CONFIG=flow/colugo_fib/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(ECO4_VARIANT) \
+	NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(TOP_FLOW_ARGS)
+ECO4_TARGETS = flow/colugo_fib/eco_targets_4.tsv
+.PHONY: top-eco4-place top-eco4
+top-eco4-place: top-route
+	$(call repair_round_place,eco4,route,$(TOP_RESULTS),$(ECO4_RESULTS),$(ECO4_OBJECTS),$(ECO4_LOGS),$(ECO4_FLOW),$(ECO4_TARGETS),$(ECO_REPEAT_SLEW),grid_m8)
+
+top-eco4: top-eco4-place
+	$(call repair_round_route,eco4,$(ECO4_RESULTS),$(ECO4_LOGS),$(ECO4_FLOW),$(ECO2_ROUTE))
+
+# the routed top that the final stage, the views, the checks and sign-off read: the fourth repair round's (TOP_ROUND
+# = 4, the default), the route stage's (0), or that of an earlier round (1 to 3), whose tables name the cells of
+# top-17's netlist and which run at commit ff9b6a7
+TOP_ROUND ?= 4
+ifeq ($(TOP_ROUND),4)
+TOP_FINAL_RESULTS = $(ECO4_RESULTS)
+TOP_FINAL_OBJECTS = $(ECO4_OBJECTS)
+TOP_FINAL_LOGS = $(ECO4_LOGS)
+TOP_FINAL_FLOW = $(ECO4_FLOW)
+TOP_ROUTED = top-eco4
+TOP_ROUTED_STAMP = $(TOP_STAMPS)/eco4
+TOP_FINAL_PREP = cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(ECO4_RESULTS)/ && $(nothing)
+else ifeq ($(TOP_ROUND),0)
 TOP_FINAL_RESULTS = $(TOP_RESULTS)
 TOP_FINAL_OBJECTS = $(TOP_OBJECTS)
 TOP_FINAL_LOGS = $(TOP_WORK)/logs/asap7/colugo_fib/$(TOP_VARIANT)
@@ -326,7 +356,7 @@ TOP_ROUTED = top-eco
 TOP_ROUTED_STAMP = $(TOP_STAMPS)/eco
 TOP_FINAL_PREP =
 else
-$(error TOP_ROUND is 0, 1, 2 or 3)
+$(error TOP_ROUND is 0 to 4)
 endif
 
 # A repair table, from a sign-off run of the routed top, written after such a run and committed. The first round's

@@ -1,6 +1,7 @@
 # runs under OpenROAD's Python: writes a copy of a top database with one fault that check_top_grid.py must find
 #   m7_strap      a VDD strap on M7 across the die
 #   pin_on_strap  the first M7 pin moved onto the first M9 strap
+#   no_m8         the M8 straps above u_bank4 removed, vias kept
 
 import argparse
 import sys
@@ -9,7 +10,7 @@ import odb
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--odb", required=True)
-parser.add_argument("--case", required=True, choices=["m7_strap", "pin_on_strap"])
+parser.add_argument("--case", required=True, choices=["m7_strap", "pin_on_strap", "no_m8"])
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -24,6 +25,18 @@ if args.case == "m7_strap":
     wire = odb.dbSWire.create(net, "ROUTED")
     x = (die.xMin() + die.xMax()) // 2
     odb.dbSBox.create(wire, tech.findLayer("M7"), x, die.yMin(), x + 544, die.yMax(), "STRIPE")
+elif args.case == "no_m8":
+    bbox = block.findInst("u_bank4").getBBox()
+    removed = 0
+    for name in ("VDD", "VSS"):
+        for swire in block.findNet(name).getSWires():
+            for box in list(swire.getWires()):
+                if (not box.isVia() and box.getTechLayer().getName() == "M8" and box.xMin() >= bbox.xMin()
+                        and box.xMax() <= bbox.xMax() and box.yMin() >= bbox.yMin() and box.yMax() <= bbox.yMax()):
+                    odb.dbSBox.destroy(box)
+                    removed += 1
+    if not removed:
+        sys.exit("make_bad: no M8 strap above u_bank4")
 else:
     strap = None
     for swire in block.findNet("VSS").getSWires():
