@@ -60,9 +60,13 @@ Tree and global route
      - -33.2 ps (TNS -76 ps), -0.9 ps
 
 The two-corner hold session started from 10,208 endpoints with hold violations (worst
-``g_lane[1].u_request_lane.in_tag[4]`` at -189.0 ps, TNS -350 ns) and inserted 1,854 buffers, against 208 in top-17,
-which is where the tree stage's setup fell from -62.4 ps to -105.3 ps. Its cause was not read in this run. The setup
-repair at global route met its 10 ps margin (+10.1 ps, 1,075 endpoints), and hold repair then left -33.2 ps.
+``g_lane[1].u_request_lane.in_tag[4]`` at -189.0 ps, TNS -350 ns) and inserted 1,854 buffers, against 208 in top-17. It
+read setup -105.3 ps as it loaded the database, before any buffer went in, against -62.4 ps at the end of the tree
+stage, so the buffers did not cost that setup. Read after the run, on the databases of the tree stage: this session sets
+no clock wire resistance, where the tree stage sets that of M5 (``4_1_cts.odb`` read 2,862 and 7,269 hold misses at the
+two corners without it and 298 and 2,896 with it), and its constraints keep the reference registers of the port budgets
+that the tree stage chose, which sit 43.4 ps before the clock's mean arrival in this session. The setup repair at global
+route met its 10 ps margin (+10.1 ps, 1,075 endpoints), and hold repair then left -33.2 ps.
 
 Detailed routing and final
 --------------------------

@@ -1402,6 +1402,7 @@ module colugo_fib_tb
     assert_core_reset(1);
     s_axi_aresetn = 1'b0;
     mirror_clear();
+    forget_shadows();
     wait_cycles(12);
     s_axi_aresetn = 1'b1;
     finish_core_reset();
