@@ -572,11 +572,12 @@ In each cycle, when the update buffer is full and its return credit is held, the
 probe waits one cycle. Otherwise one of pfx0 and pfx1 and one of host0 and host1 are served, each in round-robin order.
 When both queues of a class hold a probe, the lane that was not served last goes first, also after idle cycles, and
 the first such tie after a reset goes to lane 0.
-Without contention a probe or an access whose valid is at the bank's port in cycle t gives its result at the output
-ports in cycle t + 5. A prefix result carries hit, the way and the row of the matching way (row 0 on a miss), and the
-request's iid, tag and epoch. A host result carries hit, the next hop (0 on a miss), tag and epoch. The bank does not
-know its own number. Every access gets exactly one response, in order, as given in the Colugo-FIB Specification, section
-Update engine. An ``upd_req_t.sram`` of 6 or 7 selects no SRAM.
+Without contention a probe whose valid is at the bank's port in cycle t gives its result at the output ports in cycle
+t + 5. An access gives its response in cycle t + 6, because it passes the update buffer's register first. A prefix
+result carries hit, the way and the row of the matching way (row 0 on a miss), and the request's iid, tag and epoch. A
+host result carries hit, the next hop (0 on a miss), tag and epoch. The bank does not know its own number. Every access
+gets exactly one response, in order, as given in the Colugo-FIB Specification, section Update engine. An
+``upd_req_t.sram`` of 6 or 7 selects no SRAM.
 
 While ``rst_n`` is low the bank drops its queues, keeps its SRAM contents with the chip enables low, and drives no valid
 and no credit pulse.
