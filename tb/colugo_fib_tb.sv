@@ -1633,6 +1633,7 @@ module colugo_fib_tb
     check_hot_banks(keys);
     check_response_burst(keys);
     check_held_return_buffer(keys, 2, 32);
+    check_full_return_buffer(2);
     check_ecc_sweep();
   endtask
 
@@ -2343,6 +2344,44 @@ module colugo_fib_tb
         random_keys = misses;
         wait_cycles(30);
         drain_all_answered($sformatf("host bank %0d held full", target));
+      end
+    end
+  endtask
+
+  // a host return buffer full with its oldest result in entry 3, held there while the bank is out of credits;
+  // the prefix misses overtake the hits, so the other sources stay ahead of the target buffer
+  task automatic check_full_return_buffer(int target);
+    int lane_banks [2][2] = '{'{0, 4}, '{1, 5}};
+    int miss [NUM_BANKS];
+    int others [$];
+    int bank;
+    int host_bank;
+    for (int b = 0; b < NUM_BANKS; b++) if (b != target) others.push_back(b);
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int k = 0; k < 2; k++) begin
+        bank = lane_banks[lane][k];
+        miss[bank] = add_key(12'hFBF, prefix_in_bank(12'hFBF, bank), random64());
+        for (int b = 0; b < NUM_BANKS; b++) begin
+          if (by_banks[bank][b].size() == 0) begin
+            fail($sformatf("no keys through prefix bank %0d into host bank %0d for the full return buffer", bank, b));
+            return;
+          end
+        end
+      end
+    end
+    for (int offset = 13; offset <= 18; offset++) begin
+      for (int round = 0; round < RETURN_DEPTH; round++) begin
+        lookup_and_wait(by_banks[0][target][0]);
+        @(negedge clk);
+        for (int lane = 0; lane < 2; lane++) begin
+          for (int i = 0; i < 24; i++) begin
+            bank = lane_banks[lane][i % 2];
+            host_bank = (i == offset || i == offset + 1) ? target : others[(i + 3 * lane) % others.size()];
+            send_one(lane, by_banks[bank][host_bank][$urandom_range(by_banks[bank][host_bank].size() - 1)]);
+          end
+          for (int i = 0; i < 12; i++) send_one(lane, miss[lane_banks[lane][i % 2]]);
+        end
+        drain_all_answered($sformatf("host bank %0d full, lookups into it at %0d", target, offset));
       end
     end
   endtask
