@@ -350,7 +350,7 @@ counts standard cells without fill, taps included, and utilization adds the six 
      - -5.6 in sign-off
      - -39.5 at FF in sign-off
      - 0 (incremental)
-     - router 0 (eight passes, 1 h 7 min)
+     - router 0 (eight passes, 1 h 7 min); drc 1,348 markers of M7.W.2 in 583 windows
      - 10,148 cell area (sign-off)
      - 71.7% (sign-off)
    * - top-24

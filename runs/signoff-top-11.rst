@@ -61,3 +61,24 @@ registers proved, pass; ``make check-top-grid``, ``check-top-grid-cases``, ``che
 (SLVT 6.9% of 71,739 cells) pass; ``make check-skew-top`` FAIL, 39.9 ps at SS (``in_tag[4]`` at 689.2 ps to
 ``req1_credit`` at 729.1 ps) against 30 ps, 20.6 ps at FF; ``make check-flat-top`` FAIL, func setup -25.8 ps at SS,
 func and shift hold -41.2 ps at FF.
+
+drc on top-23
+-------------
+
+A first drc run at two threads and the lowest priority was stopped a third of the way through to free the cores.
+``signoff run ... --only drc --out build/signoff/drc-top-23b`` at eight threads then ran from 22:38 to 23:39 UTC (3,409
+s)::
+
+    FAIL  drc          3 of 4 items passed, 3409 s
+            fail rule/M7.W.2: 1348 of 'Max. horizontal width of M7 : 640nm' at (491.46, 108.72) in colugo_fib,
+            (497.79, 108.72) in colugo_fib, (489.46, 109.11) in colugo_fib and 1345 more; stock blocks have none
+            note: the deck ran on 583 of the die's 2912 windows; --seed draws others
+            note: 270740 markers lie in 18 rules that stock blocks break too, and are not judged
+
+Every M7.W.2 marker read from the windows' reports lies over a partition, on shapes 1.542 um wide (0.858 um at a strap's
+end): the M7 landings of the stacked vias from each partition's M6 supply pins to the M9 straps. The top grid of commit
+bc31285 joins M6 to M9 in the partitions' macro grid with every cut that fits under the 1.6 um strap, while the spine's
+stacks have four columns, and none of those was marked. top-21's grid (M7 straps 0.544 um wide) passed drc on top-19. So
+the grid that meets the layer rule breaks M7's width rule in its stacks. Limiting them to the columns that fit in 640 nm
+needs a new floorplan, and costs via resistance where the static drop has 0.017% of margin, so the drop must be judged
+again with it. drc is listed in signoff/pending.

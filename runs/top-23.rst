@@ -76,8 +76,9 @@ Sign-off
 --------
 
 signoff-top-11 (every check but drc) ended SIGNOFF PARTIAL with 26 checks passed: ir passes on the routed round at
-1.5826% (VSS) and 1.505% (VDD), gatesim passes with the mended bench, and slack and slew stay open (see
-`signoff-top-11 <signoff-top-11.rst>`_).
+1.5826% (VSS) and 1.505% (VDD), gatesim passes with the mended bench, and slack and slew stay open (see `signoff-top-11
+<signoff-top-11.rst>`_). drc, in a run of its own (drc-top-23b), fails M7.W.2 with 1,348 markers on the M7 landings of
+the partitions' stacked vias, which the grid of commit bc31285 brought (recorded with signoff-top-11).
 
 .. list-table::
    :header-rows: 1
