@@ -233,11 +233,12 @@ ECO_REPEAT_SLEW ?= 290
 ECO2_ROUTE ?= full
 # One repair round after the first: $(1) the round's variant (and stamp name), $(2) the stamp of the round before,
 # $(3) its results, $(4) the round's results, $(5) its objects, $(6) its logs, $(7) its flow command, $(8) its table,
-# $(9) the slew over which scan_out_repeat.tcl repeats long nets, $(10) grid_m8 for the M8 straps over the partitions
+# $(9) the slew over which scan_out_repeat.tcl repeats long nets, $(10) grid_m8 for the M8 straps over the partitions,
+# $(11) stack_vias for the partitions' stacked vias narrowed to the M7 width limit (flow/colugo_fib/stack_vias.tcl)
 define repair_round_place
 	$(call checked_stage,$(TOP_STAMPS)/$(1)-place,$(TOP_STAMPS)/$(2),$(TOP_CONFIG) flow/colugo_fib/eco_extract.tcl \
 	  flow/colugo_fib/eco.tcl flow/colugo_fib/eco_near.tcl flow/colugo_fib/scan_out_repeat.tcl $(8) \
-	  $(if $(10),flow/colugo_fib/grid_m8.tcl),\
+	  $(if $(10),flow/colugo_fib/grid_m8.tcl) $(if $(11),flow/colugo_fib/stack_vias.tcl),\
 	  $(4)/5_4_eco_placed.odb,\
 	  mkdir -p $(4) $(5) && cp $(3)/5_route.odb $(4)/5_3_fillcell.odb && \
 	  cp $(3)/5_route.sdc $(4)/5_route.sdc && \
@@ -253,7 +254,9 @@ define repair_round_place
 	    RUN_LOG_NAME_STEM=5_4_scan_out_repeat && \
 	  grep -q '^scan_out_repeat: written 5_4_eco_placed.odb' $(6)/5_4_scan_out_repeat.log \
 	  $(if $(10),&& $(7) $(TOP_LATE) run RUN_SCRIPT=flow/colugo_fib/grid_m8.tcl RUN_LOG_NAME_STEM=5_4_grid_m8 && \
-	    grep -q '^grid_m8: written 5_4_eco_placed.odb' $(6)/5_4_grid_m8.log))
+	    grep -q '^grid_m8: written 5_4_eco_placed.odb' $(6)/5_4_grid_m8.log)$(if $(11),&& $(7) $(TOP_LATE) \
+    run RUN_SCRIPT=flow/colugo_fib/stack_vias.tcl RUN_LOG_NAME_STEM=5_4_stack_vias && \
+    grep -q '^stack_vias: written 5_4_eco_placed.odb' $(6)/5_4_stack_vias.log))
 endef
 
 # detailed routing of a round: $(1) the round, $(2) its results, $(3) its logs, $(4) its flow command, $(5) ECO_ROUTE
@@ -310,11 +313,39 @@ top-eco4-place: top-route
 top-eco4: top-eco4-place
 	$(call repair_round_route,eco4,$(ECO4_RESULTS),$(ECO4_LOGS),$(ECO4_FLOW),$(ECO2_ROUTE))
 
+# Repair round of top-23, in the flow variant eco5, on the fourth round's routed result (its M8 straps included):
+# the second round's scripts from a table of signoff-top-11 (flow/colugo_fib/eco_targets_5.tsv: make eco-targets
+# ECO_RUN=build/signoff/colugo_fib-11 ECO_RUN_NAME=signoff-top-11 ECO_TABLE=flow/colugo_fib/eco_targets_5.tsv
+# ECO_TABLE_ODB=$(ECO4_RESULTS)/5_route.odb), then the partitions' stacked vias narrowed to the 640 nm width limit of
+# M7 (flow/colugo_fib/stack_vias.tcl; drc run drc-top-23b read 1,348 markers of rule M7.W.2 on the old ones), then
+# a full detailed route.
+ECO5_VARIANT = eco5
+ECO5_RESULTS = $(TOP_WORK)/results/asap7/colugo_fib/$(ECO5_VARIANT)
+ECO5_OBJECTS = $(TOP_WORK)/objects/asap7/colugo_fib/$(ECO5_VARIANT)
+ECO5_LOGS = $(TOP_WORK)/logs/asap7/colugo_fib/$(ECO5_VARIANT)
+ECO5_FLOW = $(ORFS_MAKE) DESIGN_CONFIG=flow/colugo_fib/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(ECO5_VARIANT) \
+	NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(TOP_FLOW_ARGS)
+ECO5_TARGETS = flow/colugo_fib/eco_targets_5.tsv
+.PHONY: top-eco5-place top-eco5
+top-eco5-place: top-eco4
+	$(call repair_round_place,eco5,eco4,$(ECO4_RESULTS),$(ECO5_RESULTS),$(ECO5_OBJECTS),$(ECO5_LOGS),$(ECO5_FLOW),$(ECO5_TARGETS),$(ECO_REPEAT_SLEW),,stack_vias)
+
+top-eco5: top-eco5-place
+	$(call repair_round_route,eco5,$(ECO5_RESULTS),$(ECO5_LOGS),$(ECO5_FLOW),$(ECO2_ROUTE))
+
 # the routed top that the final stage, the views, the checks and sign-off read: the fourth repair round's (TOP_ROUND
 # = 4, the default), the route stage's (0), or that of an earlier round (1 to 3), whose tables name the cells of
 # top-17's netlist and which run at commit ff9b6a7
-TOP_ROUND ?= 4
-ifeq ($(TOP_ROUND),4)
+TOP_ROUND ?= 5
+ifeq ($(TOP_ROUND),5)
+TOP_FINAL_RESULTS = $(ECO5_RESULTS)
+TOP_FINAL_OBJECTS = $(ECO5_OBJECTS)
+TOP_FINAL_LOGS = $(ECO5_LOGS)
+TOP_FINAL_FLOW = $(ECO5_FLOW)
+TOP_ROUTED = top-eco5
+TOP_ROUTED_STAMP = $(TOP_STAMPS)/eco5
+TOP_FINAL_PREP = cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(ECO5_RESULTS)/ && $(nothing)
+else ifeq ($(TOP_ROUND),4)
 TOP_FINAL_RESULTS = $(ECO4_RESULTS)
 TOP_FINAL_OBJECTS = $(ECO4_OBJECTS)
 TOP_FINAL_LOGS = $(ECO4_LOGS)
@@ -356,7 +387,7 @@ TOP_ROUTED = top-eco
 TOP_ROUTED_STAMP = $(TOP_STAMPS)/eco
 TOP_FINAL_PREP =
 else
-$(error TOP_ROUND is 0 to 4)
+$(error TOP_ROUND is 0 to 5)
 endif
 
 # A repair table, from a sign-off run of the routed top, written after such a run and committed. The first round's
