@@ -333,18 +333,37 @@ top-eco5-place: top-eco4
 top-eco5: top-eco5-place
 	$(call repair_round_route,eco5,$(ECO5_RESULTS),$(ECO5_LOGS),$(ECO5_FLOW),$(ECO2_ROUTE))
 
-# the routed top that the final stage, the views, the checks and sign-off read: the fourth repair round's (TOP_ROUND
-# = 4, the default), the route stage's (0), or that of an earlier round (1 to 3), whose tables name the cells of
-# top-17's netlist and which run at commit ff9b6a7
+# The narrowed stacks of the fifth round with more cuts on M7 to M8 and M8 to M9 (flow/colugo_fib/stack_cuts.tcl),
+# within the same M7 landings, on a copy of the round's routed database in the flow variant eco5c, which the final
+# stage then reads: a copy of top-23 with the narrowed stacks alone read a static drop over the limit (see the script).
+ECO5C_VARIANT = eco5c
+ECO5C_RESULTS = $(TOP_WORK)/results/asap7/colugo_fib/$(ECO5C_VARIANT)
+ECO5C_OBJECTS = $(TOP_WORK)/objects/asap7/colugo_fib/$(ECO5C_VARIANT)
+ECO5C_LOGS = $(TOP_WORK)/logs/asap7/colugo_fib/$(ECO5C_VARIANT)
+ECO5C_FLOW = $(ORFS_MAKE) DESIGN_CONFIG=flow/colugo_fib/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(ECO5C_VARIANT) \
+	NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(TOP_FLOW_ARGS)
+.PHONY: top-eco5-cuts
+top-eco5-cuts: top-eco5
+	$(call checked_stage,$(TOP_STAMPS)/eco5-cuts,$(TOP_STAMPS)/eco5,$(TOP_CONFIG) flow/colugo_fib/stack_cuts.tcl,\
+	  $(ECO5C_RESULTS)/5_route.odb,\
+	  mkdir -p $(ECO5C_RESULTS) $(ECO5C_OBJECTS) && cp $(ECO5_RESULTS)/5_route.odb $(ECO5_RESULTS)/5_route.sdc \
+	    $(ECO5C_RESULTS)/ && \
+	  cp $(TOP_OBJECTS)/floorplan.mk $(TOP_OBJECTS)/floorplan.tcl $(TOP_OBJECTS)/floorplan.json $(ECO5C_OBJECTS)/ && \
+	  $(ECO5C_FLOW) $(TOP_LATE) run RUN_SCRIPT=flow/colugo_fib/stack_cuts.tcl RUN_LOG_NAME_STEM=5_5_stack_cuts && \
+	  grep -q '^stack_cuts: written 5_route.odb' $(ECO5C_LOGS)/5_5_stack_cuts.log)
+
+# the routed top that the final stage, the views, the checks and sign-off read: the fifth repair round's with its
+# stacks' added cuts (TOP_ROUND = 5, the default), the fourth's (4), the route stage's (0), or that of an earlier
+# round (1 to 3), whose tables name the cells of top-17's netlist and which run at commit ff9b6a7
 TOP_ROUND ?= 5
 ifeq ($(TOP_ROUND),5)
-TOP_FINAL_RESULTS = $(ECO5_RESULTS)
-TOP_FINAL_OBJECTS = $(ECO5_OBJECTS)
-TOP_FINAL_LOGS = $(ECO5_LOGS)
-TOP_FINAL_FLOW = $(ECO5_FLOW)
-TOP_ROUTED = top-eco5
-TOP_ROUTED_STAMP = $(TOP_STAMPS)/eco5
-TOP_FINAL_PREP = cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(ECO5_RESULTS)/ && $(nothing)
+TOP_FINAL_RESULTS = $(ECO5C_RESULTS)
+TOP_FINAL_OBJECTS = $(ECO5C_OBJECTS)
+TOP_FINAL_LOGS = $(ECO5C_LOGS)
+TOP_FINAL_FLOW = $(ECO5C_FLOW)
+TOP_ROUTED = top-eco5-cuts
+TOP_ROUTED_STAMP = $(TOP_STAMPS)/eco5-cuts
+TOP_FINAL_PREP = cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(ECO5C_RESULTS)/ && $(nothing)
 else ifeq ($(TOP_ROUND),4)
 TOP_FINAL_RESULTS = $(ECO4_RESULTS)
 TOP_FINAL_OBJECTS = $(ECO4_OBJECTS)
