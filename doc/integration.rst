@@ -141,8 +141,9 @@ Bump map
 ========
 
 The bumps lie on a 50 um grid over the die, centred on it, with VDD and VSS alternating along every row and column.
-The first outline of 904 x 316 um takes 18 columns of 6 bumps, 108 in all, 54 of each supply. Each bump feeds the M9
-strap beneath it, and the grid script that builds the power grid writes the bump coordinates.
+The first outline of 904 x 316 um takes 18 columns of 6 bumps, 108 in all, 54 of each supply. Each bump's 16 um pad
+joins every M9 strap of its own supply wholly beneath it (two or three), and scripts/bump_map.py writes the bump
+coordinates from the top's database as feed points on those straps.
 
 The static IR drop stays within 3% of the supply per rail at 1.25 times peak power, measured from the bumps. The limit
 is shared as 0.8% in each partition and 1.6% in the top, which is 2.4% at peak. Peak power is two hitting lookups per

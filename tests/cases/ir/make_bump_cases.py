@@ -54,3 +54,7 @@ write("off_strap", "bump 4 2 moved half a strap pitch east, between the straps",
 low = min(y for _, _, _, points in bumps for _, y in points)
 write("wrong_pitch", "bumps on a 45 um pitch along the straps, with straps and checkerboard kept",
       [[n, c, r, [(x, low + (y - low) * 0.9) for x, y in points]] for n, c, r, points in bumps])
+
+# the former map's model: each bump fed on one strap only, though its pad covers two or three of its net
+write("one_strap", "each bump fed on one strap only, the others of its net beneath its pad left out",
+      [[n, c, r, [(x, y) for x, y in points if x == min(px for px, _ in points)]] for n, c, r, points in bumps])
