@@ -335,7 +335,8 @@ top-eco5: top-eco5-place
 
 # The narrowed stacks of the fifth round with more cuts on M7 to M8 and M8 to M9 (flow/colugo_fib/stack_cuts.tcl),
 # within the same M7 landings, on a copy of the round's routed database in the flow variant eco5c, which the final
-# stage then reads: a copy of top-23 with the narrowed stacks alone read a static drop over the limit (see the script).
+# stage reads through the flavour swaps below: a copy of top-23 with the narrowed stacks alone read a static drop over
+# the limit (see the script).
 ECO5C_VARIANT = eco5c
 ECO5C_RESULTS = $(TOP_WORK)/results/asap7/colugo_fib/$(ECO5C_VARIANT)
 ECO5C_OBJECTS = $(TOP_WORK)/objects/asap7/colugo_fib/$(ECO5C_VARIANT)
@@ -352,18 +353,39 @@ top-eco5-cuts: top-eco5
 	  $(ECO5C_FLOW) $(TOP_LATE) run RUN_SCRIPT=flow/colugo_fib/stack_cuts.tcl RUN_LOG_NAME_STEM=5_5_stack_cuts && \
 	  grep -q '^stack_cuts: written 5_route.odb' $(ECO5C_LOGS)/5_5_stack_cuts.log)
 
+# Flavour swaps from a table of signoff-top-12 (flow/colugo_fib/eco_swaps_5.tsv: four setup misses and one net over
+# the slew limit) on a copy of the database with the added cuts, in the flow variant eco5s, which the final stage reads.
+# A flavour swap keeps every outline and pin, so nothing is routed again.
+ECO5S_VARIANT = eco5s
+ECO5S_RESULTS = $(TOP_WORK)/results/asap7/colugo_fib/$(ECO5S_VARIANT)
+ECO5S_OBJECTS = $(TOP_WORK)/objects/asap7/colugo_fib/$(ECO5S_VARIANT)
+ECO5S_LOGS = $(TOP_WORK)/logs/asap7/colugo_fib/$(ECO5S_VARIANT)
+ECO5S_FLOW = $(ORFS_MAKE) DESIGN_CONFIG=flow/colugo_fib/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(ECO5S_VARIANT) \
+	NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(TOP_FLOW_ARGS)
+ECO5_SWAPS = flow/colugo_fib/eco_swaps_5.tsv
+.PHONY: top-eco5-swaps
+top-eco5-swaps: top-eco5-cuts
+	$(call checked_stage,$(TOP_STAMPS)/eco5-swaps,$(TOP_STAMPS)/eco5-cuts,$(TOP_CONFIG) flow/colugo_fib/swap_flavours.tcl \
+	  $(ECO5_SWAPS),$(ECO5S_RESULTS)/5_route.odb,\
+	  mkdir -p $(ECO5S_RESULTS) $(ECO5S_OBJECTS) && cp $(ECO5C_RESULTS)/5_route.odb $(ECO5C_RESULTS)/5_route.sdc \
+	    $(ECO5S_RESULTS)/ && \
+	  cp $(TOP_OBJECTS)/floorplan.mk $(TOP_OBJECTS)/floorplan.tcl $(TOP_OBJECTS)/floorplan.json $(ECO5S_OBJECTS)/ && \
+	  $(ECO5S_FLOW) $(TOP_LATE) ECO_SWAPS=$(ECO5_SWAPS) run RUN_SCRIPT=flow/colugo_fib/swap_flavours.tcl \
+	    RUN_LOG_NAME_STEM=5_6_swap_flavours && \
+	  grep -q '^swap_flavours: written 5_route.odb' $(ECO5S_LOGS)/5_6_swap_flavours.log)
+
 # the routed top that the final stage, the views, the checks and sign-off read: the fifth repair round's with its
-# stacks' added cuts (TOP_ROUND = 5, the default), the fourth's (4), the route stage's (0), or that of an earlier
+# stacks' added cuts and its flavour swaps (TOP_ROUND = 5, the default), the fourth's (4), the route stage's (0), or that of an earlier
 # round (1 to 3), whose tables name the cells of top-17's netlist and which run at commit ff9b6a7
 TOP_ROUND ?= 5
 ifeq ($(TOP_ROUND),5)
-TOP_FINAL_RESULTS = $(ECO5C_RESULTS)
-TOP_FINAL_OBJECTS = $(ECO5C_OBJECTS)
-TOP_FINAL_LOGS = $(ECO5C_LOGS)
-TOP_FINAL_FLOW = $(ECO5C_FLOW)
-TOP_ROUTED = top-eco5-cuts
-TOP_ROUTED_STAMP = $(TOP_STAMPS)/eco5-cuts
-TOP_FINAL_PREP = cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(ECO5C_RESULTS)/ && $(nothing)
+TOP_FINAL_RESULTS = $(ECO5S_RESULTS)
+TOP_FINAL_OBJECTS = $(ECO5S_OBJECTS)
+TOP_FINAL_LOGS = $(ECO5S_LOGS)
+TOP_FINAL_FLOW = $(ECO5S_FLOW)
+TOP_ROUTED = top-eco5-swaps
+TOP_ROUTED_STAMP = $(TOP_STAMPS)/eco5-swaps
+TOP_FINAL_PREP = cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(ECO5S_RESULTS)/ && $(nothing)
 else ifeq ($(TOP_ROUND),4)
 TOP_FINAL_RESULTS = $(ECO4_RESULTS)
 TOP_FINAL_OBJECTS = $(ECO4_OBJECTS)
