@@ -700,20 +700,20 @@ partitions' pitch divided by 36 (6.324 um), 1.6 um wide with 0.4 um between VSS 
 partition's centre, where the partition draws its current from its M6 supply pins. Stacked vias join the M9 straps to
 the spine's M6 straps with four columns of cuts, which leaves most of the M7 tracks under each strap to signals, and to
 the partitions' M6 pins with two such stacks side by side under each strap, whose M7 landings are 630 nm wide (the
-deck's limit for M7 is 640 nm) and 282 nm apart. Each of those crossings has 24 cuts from M6 to M7, 48 from M7 to M8
-and 48 from M8 to M9. The floorplan's grid lays every cut that fits under the strap, with M7 landings of 1.542 um; the
+deck's limit for M7 is 640 nm) and 282 nm apart. Each of those crossings has 24 cuts from M6 to M7, 48 from M7 to M8 and
+48 from M8 to M9. The floorplan's grid lays every cut that fits under the strap, with M7 landings of 1.542 um; the
 repair round after routing narrows them (flow/colugo_fib/stack_vias.tcl) and, after its detailed route, adds the cuts
-above M7 within the same landings (flow/colugo_fib/stack_cuts.tcl). M8 straps, 1.5 um wide with 0.4 um between VSS and VDD, join the M9 straps
-with a via at every crossing of their own net. Across the spine they lie on the 5.4 um pitch of its M6 straps, in the
-band between them. Over each partition a pair lies in each of the 19 bands between the partition's M6 supply pins,
-where no stacked via lands, and runs the partition's width, so that the current drawn at its centre spreads to every
-M9 strap above it. pdngen does not build the partitions' M8: in their macro grid it blocked the stacked vias, and a
-core grid stops at each partition. flow/colugo_fib/grid_m8.tcl adds those straps to the routed top in the repair round
-after routing, which does not touch the signals, since they end at M7. The south pins keep 0.4 um clear of every M9
-strap, since the stacked vias below it block M7. The platform's RC setting has no M8 and M9, so the final report's
-hook sets them from the platform's extraction rules. Bumps lie on a 50 um grid over the die, alternating VDD and VSS as a
-checkerboard, each a 16 um pad joined to every M9 strap of its own net wholly beneath it (two or three) and fed at
-five points on each (scripts/bump_map.py, which writes the sign-off configuration's power sources).
+above M7 within the same landings (flow/colugo_fib/stack_cuts.tcl). M8 straps, 1.5 um wide with 0.4 um between VSS and
+VDD, join the M9 straps with a via at every crossing of their own net. Across the spine they lie on the 5.4 um pitch of
+its M6 straps, in the band between them. Over each partition a pair lies in each of the 19 bands between the partition's
+M6 supply pins, where no stacked via lands, and runs the partition's width, so that the current drawn at its centre
+spreads to every M9 strap above it. pdngen does not build the partitions' M8: in their macro grid it blocked the stacked
+vias, and a core grid stops at each partition. flow/colugo_fib/grid_m8.tcl adds those straps to the routed top in the
+repair round after routing, which does not touch the signals, since they end at M7. The south pins keep 0.4 um clear of
+every M9 strap, since the stacked vias below it block M7. The platform's RC setting has no M8 and M9, so the final
+report's hook sets them from the platform's extraction rules. Bumps lie on a 50 um grid over the die, alternating VDD
+and VSS as a checkerboard, each a 16 um pad joined to every M9 strap of its own net wholly beneath it (two or three) and
+fed at five points on each (scripts/bump_map.py, which writes the sign-off configuration's power sources).
 
 Budgets
 =======
