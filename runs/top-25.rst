@@ -42,12 +42,12 @@ rows, 264 hold misses without a fit (227 ``in_dst``, 22 ``in_vrf``, 11 ``in_tag`
   ``scan_out_repeat.tcl`` added nothing (four pins were left over 290 ps on the estimates).
 
 Why the misses without a fit stay: a lookup input's hold counts its input delay from the early clock arrival of the
-reference register at the mean and the capture from the late arrival of the input register, and no reconvergence
-credit is given between the two, so the 5% derates take about 64 ps at FF (``in_dst[7]`` in shift: reference at
-519.1 ps, capture at 583.0 ps) and about 71 ps at SS. The port register spread limit keeps the input registers within
-30 ps of the mean, so the tree cannot clock them earlier, and every delay cell takes more than twice its FF delay at
-SS, past the setup slack. The four ``upd_rsp_data`` misses are captured under ``clkbuf_4_9__f_core_clk_regs``, whose
-net of 22 loads (78.8 fF) takes 106.5 ps to ``skew_delay_241`` at FF (README, Open).
+reference register at the mean and the capture from the late arrival of the input register, and no reconvergence credit
+is given between the two, so the 5% derates take about 64 ps at FF (``in_dst[7]`` in shift: reference at 519.1 ps,
+capture at 583.0 ps) and about 71 ps at SS. The port register spread limit keeps the port registers within 30 ps of each
+other, so the tree cannot clock the input registers alone earlier, and every delay cell takes more than twice its FF
+delay at SS, past the setup slack. The four ``upd_rsp_data`` misses are captured under ``clkbuf_4_9__f_core_clk_regs``,
+whose net of 22 loads (78.8 fF) takes 106.5 ps to ``skew_delay_241`` at FF (README, Open).
 
 Detailed routing and final
 --------------------------
