@@ -369,7 +369,8 @@ counts standard cells without fill, taps included, and utilization adds the six 
      - -33.5 in sign-off
      - -40.6 at FF in sign-off
      - 0 (incremental)
-     - router 0 (six passes, 1 h 20 min); drc 0 markers in 583 windows (signoff-top-13)
+     - router 0 (six passes, 1 h 20 min); drc 0 markers in 583 windows (signoff-top-13) and in 583 more
+       (drc-top-25-seed7)
      - 10,156 cell area (sign-off)
      - 71.7% (sign-off)
 
@@ -378,4 +379,5 @@ with the partitions' stacks narrowed to the M7 width limit; the ir trials of the
 
 Sign-off runs: `signoff-bank-1 <signoff-bank-1.rst>`_, `signoff-bank-2 <signoff-bank-2.rst>`_, `signoff-bank-3 <signoff-bank-3.rst>`_ (SIGNOFF PASS), `signoff-bank-4 <signoff-bank-4.rst>`_ (SIGNOFF PASS), `signoff-top-1 <signoff-top-1.rst>`_ (first run of the routed top, misses in signoff/pending), `signoff-bank-5 <signoff-bank-5.rst>`_ (SIGNOFF PASS, from an empty build folder), `signoff-top-2 <signoff-top-2.rst>`_ (the top of top-11), `signoff-bank-6 <signoff-bank-6.rst>`_ (SIGNOFF PASS, bank-9), `signoff-top-3 <signoff-top-3.rst>`_ (first full run on the routed top, top-12), `signoff-top-4 <signoff-top-4.rst>`_ (top-12 after the repair after routing, a trial copy), `signoff-bank-7 <signoff-bank-7.rst>`_ (SIGNOFF PASS, bank-10), `signoff-top-5 <signoff-top-5.rst>`_ (top-14; rtl, ir and clock slew closed, slack and slew open), `signoff-bank-8 <signoff-bank-8.rst>`_ (SIGNOFF PASS, bank-11, new machine), `signoff-top-6 <signoff-top-6.rst>`_ (top-17, the current flow; slack, slew and clock slew open), `signoff-top-7 <signoff-top-7.rst>`_ (top-19 after the repair round, without drc; setup and clock slew closed, hold and slew open; drc on the same GDS in a later run of its own, pass), `signoff-top-8 <signoff-top-8.rst>`_ (top-19, every check but drc: 26 passed, slack and electrical open), `signoff-top-9 <signoff-top-9.rst>`_ (top-21, every check but drc: 26 passed; hold at 10 endpoints and slew at 7 pins open). `signoff-bank-9 <signoff-bank-9.rst>`_ (bank-12; bench failed on its divider model), `signoff-bank-10 <signoff-bank-10.rst>`_ (SIGNOFF PASS, bank-12 on the mended bench), `signoff-top-10 <signoff-top-10.rst>`_ (top-22, every check but drc, and its power and ir run), `signoff-top-11 <signoff-top-11.rst>`_ (top-23, every check but drc: 26 passed, slack and slew open),
 `signoff-top-12 <signoff-top-12.rst>`_ (top-25 before its flavour swaps; stopped once timing had reported),
-`signoff-top-13 <signoff-top-13.rst>`_ (top-25, every check: 26 passed, drc and ir among them; slack open). Function runs: `mutants-f8ef3e7 <mutants-f8ef3e7.rst>`_ (every mutant caught), `function-1cd56db <function-1cd56db.rst>`_ (the mended RTL and bench), `function-971e2ba <function-971e2ba.rst>`_ (the full return buffer check; every mutant caught).
+`signoff-top-13 <signoff-top-13.rst>`_ (top-25, every check: 26 passed, drc and ir among them; slack open; the runs
+electrical-top-25 and drc-top-25-seed7 inside it). Function runs: `mutants-f8ef3e7 <mutants-f8ef3e7.rst>`_ (every mutant caught), `function-1cd56db <function-1cd56db.rst>`_ (the mended RTL and bench), `function-971e2ba <function-971e2ba.rst>`_ (the full return buffer check; every mutant caught).

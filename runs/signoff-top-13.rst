@@ -11,9 +11,11 @@ run, on 583 of the die's 2,912 windows (4,241 s). It ended::
 
 drc and electrical failed only on their pending rows, ``colugo_fib:drc:rule/M7.W.2`` and ``colugo_fib:electrical:
 slew/*``, because nothing failed under them any more ("remove the row"): both rows are gone from signoff/pending since.
-drc read 0 judged markers (277,808 in the 18 rules that stock blocks break too), and no pin is over the slew limit.
-With the two rows removed (commit 02b8f6d), ``signoff run --only electrical -j 8 --out
-build/signoff/electrical-top-25`` on the same database passed 13 of 13 items (322 s).
+drc read 0 judged markers (277,808 in the 18 rules that stock blocks break too), and no pin is over the slew limit. With
+the two rows removed (commit 02b8f6d), ``signoff run --only electrical -j 8 --out build/signoff/electrical-top-25`` on
+the same database passed 13 of 13 items (322 s). A second draw of drc windows, ``signoff run --only drc --seed 7 -j 14
+--out build/signoff/drc-top-25-seed7`` (05:06 to 05:57 UTC, 2,661 s), passed on 583 other windows of the same GDS: 0
+judged markers, 287,548 in the rules that stock blocks break too.
 
 .. list-table::
    :header-rows: 1
