@@ -374,11 +374,62 @@ top-eco5-swaps: top-eco5-cuts
 	    RUN_LOG_NAME_STEM=5_6_swap_flavours && \
 	  grep -q '^swap_flavours: written 5_route.odb' $(ECO5S_LOGS)/5_6_swap_flavours.log)
 
-# the routed top that the final stage, the views, the checks and sign-off read: the fifth repair round's with its
-# stacks' added cuts and its flavour swaps (TOP_ROUND = 5, the default), the fourth's (4), the route stage's (0), or that of an earlier
+# Repair round of top-25, in the flow variant eco6, on the fifth round's database with its added cuts and flavour swaps:
+# the second round's scripts from a table of signoff-top-13 (flow/colugo_fib/eco_targets_6.tsv: make eco-branches and
+# make eco-targets, each with ECO_RUN=build/signoff/colugo_fib-13 ECO_RUN_NAME=signoff-top-13
+# ECO_TABLE=flow/colugo_fib/eco_targets_6.tsv ECO_TABLE_ODB=$(ECO5S_RESULTS)/6_final.odb, and ECO_TABLE_ARGS with
+# --branches $(ECO_BRANCHES) besides the two swap options; the endpoints are those of the table's short rows without
+# --branches), then a full detailed route. The branch rows put the delay cells of the four update-response misses at
+# the input pin of their worst hold path, where the setup-critical paths from the response valid do not pass.
+ECO6_VARIANT = eco6
+ECO6_RESULTS = $(TOP_WORK)/results/asap7/colugo_fib/$(ECO6_VARIANT)
+ECO6_OBJECTS = $(TOP_WORK)/objects/asap7/colugo_fib/$(ECO6_VARIANT)
+ECO6_LOGS = $(TOP_WORK)/logs/asap7/colugo_fib/$(ECO6_VARIANT)
+ECO6_FLOW = $(ORFS_MAKE) DESIGN_CONFIG=flow/colugo_fib/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(ECO6_VARIANT) \
+	NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(TOP_FLOW_ARGS)
+ECO6_TARGETS = flow/colugo_fib/eco_targets_6.tsv
+.PHONY: top-eco6-place top-eco6
+top-eco6-place: top-eco5-swaps
+	$(call repair_round_place,eco6,eco5-swaps,$(ECO5S_RESULTS),$(ECO6_RESULTS),$(ECO6_OBJECTS),$(ECO6_LOGS),$(ECO6_FLOW),$(ECO6_TARGETS),$(ECO_REPEAT_SLEW))
+
+top-eco6: top-eco6-place
+	$(call repair_round_route,eco6,$(ECO6_RESULTS),$(ECO6_LOGS),$(ECO6_FLOW),$(ECO2_ROUTE))
+
+# Flavour swaps after the sixth round (flow/colugo_fib/eco_swaps_6.tsv), on a copy of its routed database in the flow
+# variant eco6s, which the final stage reads: the leaf buffer of the registers that launch the setup misses of
+# signoff-top-13, to SLVT, so that they launch earlier. A flavour swap keeps every outline and pin.
+ECO6S_VARIANT = eco6s
+ECO6S_RESULTS = $(TOP_WORK)/results/asap7/colugo_fib/$(ECO6S_VARIANT)
+ECO6S_OBJECTS = $(TOP_WORK)/objects/asap7/colugo_fib/$(ECO6S_VARIANT)
+ECO6S_LOGS = $(TOP_WORK)/logs/asap7/colugo_fib/$(ECO6S_VARIANT)
+ECO6S_FLOW = $(ORFS_MAKE) DESIGN_CONFIG=flow/colugo_fib/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(ECO6S_VARIANT) \
+	NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(TOP_FLOW_ARGS)
+ECO6_SWAPS = flow/colugo_fib/eco_swaps_6.tsv
+.PHONY: top-eco6-swaps
+top-eco6-swaps: top-eco6
+	$(call checked_stage,$(TOP_STAMPS)/eco6-swaps,$(TOP_STAMPS)/eco6,$(TOP_CONFIG) flow/colugo_fib/swap_flavours.tcl \
+	  $(ECO6_SWAPS),$(ECO6S_RESULTS)/5_route.odb,\
+	  mkdir -p $(ECO6S_RESULTS) $(ECO6S_OBJECTS) && cp $(ECO6_RESULTS)/5_route.odb $(ECO6_RESULTS)/5_route.sdc \
+	    $(ECO6S_RESULTS)/ && \
+	  cp $(TOP_OBJECTS)/floorplan.mk $(TOP_OBJECTS)/floorplan.tcl $(TOP_OBJECTS)/floorplan.json $(ECO6S_OBJECTS)/ && \
+	  $(ECO6S_FLOW) $(TOP_LATE) ECO_SWAPS=$(ECO6_SWAPS) run RUN_SCRIPT=flow/colugo_fib/swap_flavours.tcl \
+	    RUN_LOG_NAME_STEM=5_6_swap_flavours && \
+	  grep -q '^swap_flavours: written 5_route.odb' $(ECO6S_LOGS)/5_6_swap_flavours.log)
+
+# the routed top that the final stage, the views, the checks and sign-off read: the sixth repair round's with its
+# flavour swaps (TOP_ROUND = 6, the default), the fifth's with its stacks' added cuts and its flavour swaps (5), the
+# fourth's (4), the route stage's (0), or that of an earlier
 # round (1 to 3), whose tables name the cells of top-17's netlist and which run at commit ff9b6a7
-TOP_ROUND ?= 5
-ifeq ($(TOP_ROUND),5)
+TOP_ROUND ?= 6
+ifeq ($(TOP_ROUND),6)
+TOP_FINAL_RESULTS = $(ECO6S_RESULTS)
+TOP_FINAL_OBJECTS = $(ECO6S_OBJECTS)
+TOP_FINAL_LOGS = $(ECO6S_LOGS)
+TOP_FINAL_FLOW = $(ECO6S_FLOW)
+TOP_ROUTED = top-eco6-swaps
+TOP_ROUTED_STAMP = $(TOP_STAMPS)/eco6-swaps
+TOP_FINAL_PREP = cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(ECO6S_RESULTS)/ && $(nothing)
+else ifeq ($(TOP_ROUND),5)
 TOP_FINAL_RESULTS = $(ECO5S_RESULTS)
 TOP_FINAL_OBJECTS = $(ECO5S_OBJECTS)
 TOP_FINAL_LOGS = $(ECO5S_LOGS)
@@ -428,7 +479,7 @@ TOP_ROUTED = top-eco
 TOP_ROUTED_STAMP = $(TOP_STAMPS)/eco
 TOP_FINAL_PREP =
 else
-$(error TOP_ROUND is 0 to 5)
+$(error TOP_ROUND is 0 to 6)
 endif
 
 # A repair table, from a sign-off run of the routed top, written after such a run and committed. The first round's
@@ -447,6 +498,28 @@ ECO_HOLD_MARGIN ?= 4
 ECO_TABLE_SETUP_MARGIN ?= 5
 ECO_CLOCK_NETS ?=
 ECO_TABLE_ARGS ?= --slower-swaps --faster-swaps
+# The input pins of the worst hold path into each endpoint that the table lists short (a miss that nothing fits at its
+# pin), judged in one session for each mode and corner of the sign-off run ECO_RUN (flow/colugo_fib/eco_branches.tcl),
+# for --branches in ECO_TABLE_ARGS. ECO_BRANCH_ENDPOINTS is a file of such endpoints, one a line.
+ECO_BRANCHES ?= $(TOP_WORK)/eco_branches
+ECO_BRANCH_ENDPOINTS ?= $(ECO_BRANCHES)/endpoints.txt
+.PHONY: eco-branches
+eco-branches:
+	@mkdir -p $(ECO_BRANCHES)
+	BRANCH_RUN=$(ECO_RUN) BRANCH_ODB=$(ECO_TABLE_ODB) BRANCH_MODE=func BRANCH_CORNER=FF \
+	  BRANCH_SDC=constraints/colugo_fib.sdc BRANCH_ENDPOINTS=$(ECO_BRANCH_ENDPOINTS) BRANCH_FIND=1 \
+	  BRANCH_PINS=$(ECO_BRANCHES)/pins.tsv BRANCH_OUT=$(ECO_BRANCHES)/func_FF.tsv \
+	  openroad -exit -no_init -threads 2 flow/colugo_fib/eco_branches.tcl > $(ECO_BRANCHES)/func_FF.log 2>&1
+	@status=0; pids=; for session in func_TT func_SS shift_FF shift_TT shift_SS; do \
+	  mode=$${session%_*}; corner=$${session#*_}; sdc=constraints/colugo_fib.sdc; \
+	  if [ $$mode = shift ]; then sdc=constraints/colugo_fib_shift.sdc; fi; \
+	  BRANCH_RUN=$(ECO_RUN) BRANCH_ODB=$(ECO_TABLE_ODB) BRANCH_MODE=$$mode BRANCH_CORNER=$$corner \
+	    BRANCH_SDC=$$sdc BRANCH_ENDPOINTS=$(ECO_BRANCH_ENDPOINTS) BRANCH_PINS=$(ECO_BRANCHES)/pins.tsv \
+	    BRANCH_OUT=$(ECO_BRANCHES)/$$session.tsv openroad -exit -no_init -threads 2 flow/colugo_fib/eco_branches.tcl \
+	    > $(ECO_BRANCHES)/$$session.log 2>&1 & pids="$$pids $$!"; \
+	done; for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h '^eco_branches' $(ECO_BRANCHES)/*.log; exit $$status
+
 eco-targets:
 	openroad -python -no_init scripts/eco_targets.py --run $(ECO_RUN) --name $(ECO_RUN_NAME) \
 	  --hold-margin $(ECO_HOLD_MARGIN) --setup-margin $(ECO_TABLE_SETUP_MARGIN) \
