@@ -227,6 +227,17 @@ def read_branches(folder):
     return found
 
 
+def pick_branch(pins, delays, hold_margin, setup_margin):
+    """(pin, needed, setup slack, cells) for the first of an endpoint's branch pins, from the endpoint back, whose
+    delay cells cover its hold misses and leave the setup room of every path through it, or None."""
+    for pin, slacks, setup_pin in pins:
+        needed = {c: max([-slacks[(m, c)] + hold_margin for m in MODES] + [0.0]) for c in CORNERS}
+        choice = choose(needed, setup_pin - setup_margin, delays, [])
+        if choice and choice[1]:
+            return pin, needed, setup_pin, choice[1]
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--run", required=True, type=Path, help="the sign-off run's output folder")
@@ -280,15 +291,13 @@ def main():
             counts["hold"] += 1
             counts["swap"] += len(swaps)
             continue
-        for pin, slacks, setup_pin in branches.get(endpoint, []):
-            wanted = {c: max([-slacks[(m, c)] + args.hold_margin for m in MODES] + [0.0]) for c in CORNERS}
-            cells = choose(wanted, setup_pin - args.setup_margin, delays, [])
-            if cells and cells[1]:
-                lines.append(f"# branch of {endpoint}")
-                lines.append(f"hold\t{pin}\t{','.join(cells[1])}\t{wanted['FF']:.1f}/{wanted['TT']:.1f}/"
-                             f"{wanted['SS']:.1f}\t{setup_pin:.1f}\t-")
-                counts["branch"] += 1
-                break
+        branch = pick_branch(branches.get(endpoint, []), delays, args.hold_margin, args.setup_margin)
+        if branch:
+            pin, wanted, setup_pin, cells = branch
+            lines.append(f"# branch of {endpoint}")
+            lines.append(f"hold\t{pin}\t{','.join(cells)}\t{wanted['FF']:.1f}/{wanted['TT']:.1f}/"
+                         f"{wanted['SS']:.1f}\t{setup_pin:.1f}\t-")
+            counts["branch"] += 1
         else:
             lines.append(f"short\t{endpoint}\t-\t{figures}\t-")
             counts["short"] += 1

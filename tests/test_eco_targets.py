@@ -6,7 +6,9 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "scripts"))
 
-from eco_targets import CANDIDATES, choose  # noqa: E402
+import pytest  # noqa: E402
+
+from eco_targets import CANDIDATES, choose, pick_branch, read_branches  # noqa: E402
 
 
 def table_delays():
@@ -57,3 +59,37 @@ def test_no_room_no_fit():
     needed = {"FF": 5.7, "TT": 3.7, "SS": 0.0}
     chain = [("input91", "BUFx2_ASAP7_75t_L"), ("eco_hold_1", "HB1xp67_ASAP7_75t_R")]
     assert choose(needed, 0.0, delays, chain, slower_swaps=True, faster_swaps=True) is None
+
+
+# the lines of make eco-branches on top-25 (signoff-top-13) for one endpoint; incomplete/ drops the closing line of
+# one session
+BRANCHES = ROOT / "tests" / "cases" / "eco_branches"
+ENDPOINT = "u_update_port.upd_rsp_data[40]$_DFF_P_/D"
+
+
+def test_branch_pin_fits_where_the_endpoint_does_not():
+    # upd_rsp_data[40] on top-25: 44.6 ps to find at FF, 55.3 ps of setup room at its D pin, 408.7 ps through the
+    # OR4 input that carries the u_bank1 data alone
+    delays = table_delays()
+    assert choose({"FF": 44.6, "TT": 19.4, "SS": 0.0}, 55.3 - 5.0, delays, []) is None
+    branches = read_branches(BRANCHES / "complete")
+    assert [pin for pin, _, _ in branches[ENDPOINT]] == ["_53037_/B", "place31905/A", "_53034_/A2"]
+    pin, needed, setup, cells = pick_branch(branches[ENDPOINT], delays, 4.0, 5.0)
+    assert pin == "_53037_/B" and setup == 408.72
+    assert round(needed["FF"], 1) == 44.6
+    assert sum(delays[cell]["FF"] for cell in cells) >= needed["FF"]
+    assert sum(delays[cell]["SS"] for cell in cells) <= setup - 5.0
+
+
+def test_branch_pins_without_room_give_no_row():
+    delays = table_delays()
+    tight = [(pin, slacks, 20.0) for pin, slacks, _ in read_branches(BRANCHES / "complete")[ENDPOINT]]
+    assert pick_branch(tight, delays, 4.0, 5.0) is None
+
+
+def test_branch_files_incomplete_or_missing_stop():
+    # a session that stopped before its closing line, and a folder without the sessions' files
+    with pytest.raises(SystemExit):
+        read_branches(BRANCHES / "incomplete")
+    with pytest.raises(SystemExit):
+        read_branches(BRANCHES)
