@@ -18,7 +18,7 @@ from ``upd_rsp_valid`` left 12 to 55 ps of setup slack at SS. ``make eco-branche
 (``flow/colugo_fib/eco_branches.tcl``, one STA session for each mode and corner with the run's own Liberty files and
 extraction) judged the input pins of the worst hold path of each short endpoint, and ``scripts/eco_targets.py
 --branches`` put the cells at the first pin whose paths leave the setup room. All four landed on the B input of the
-final OR4, which carries only the data from ``u_bank1``:
+final OR4, on the path of the data from ``u_bank1``, which the setup-critical paths from ``upd_rsp_valid`` do not pass:
 
 .. list-table::
    :header-rows: 1
