@@ -80,8 +80,11 @@ Trials in STA sessions of top-25 (sign-off's extraction and Liberty files, not i
    * - trunk RVT, its two delay buffers SLVT
      - 296
 
-Wire delay, which is the same in every corner here since ASAP7 has one RC set, or a shorter clock latency, since the
-derates scale with it, would fit. Both need a new layout.
+Most of the 330 ps between the input budget and the period goes to the spread of early and late clock arrivals, since no
+reconvergence credit is given between the reference register and the input register. On top-25 at SS in func, setup took
+the reference register's late arrival (770.4 ps) against ``in_vrf[4]``'s early one (643.3 ps), and hold takes the
+reverse pair. These spreads grow with the clock latency. Wire delay, which is the same in every corner here since ASAP7
+has one RC set, or a shorter clock latency would fit. Both need a new layout.
 
 Repair and routing
 ------------------
