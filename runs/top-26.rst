@@ -80,11 +80,48 @@ Trials in STA sessions of top-25 (sign-off's extraction and Liberty files, not i
    * - trunk RVT, its two delay buffers SLVT
      - 296
 
-Most of the 330 ps between the input budget and the period goes to the spread of early and late clock arrivals, since no
+Much of the 330 ps between the input budget and the period goes to the spread of early and late clock arrivals, since no
 reconvergence credit is given between the reference register and the input register. On top-25 at SS in func, setup took
 the reference register's late arrival (770.4 ps) against ``in_vrf[4]``'s early one (643.3 ps), and hold takes the
-reverse pair. These spreads grow with the clock latency. Wire delay, which is the same in every corner here since ASAP7
-has one RC set, or a shorter clock latency would fit. Both need a new layout.
+reverse pair. These spreads grow with the clock latency, so a shorter latency widens the window, and it needs a new
+layout from the tree stage.
+
+Wire does not fit either. ASAP7 has one RC set for every corner, but in STA sessions of top-26 on placement estimates
+(not in the flow) a buffer placed away from ``in_dst[7]``'s register added this much delay:
+
+.. list-table::
+   :header-rows: 1
+
+   * - buffer, distance from the register
+     - added at FF (ps, hold)
+     - added at SS (ps, setup)
+     - SS over FF
+   * - BUFx2 SLVT, beside it
+     - 8.4
+     - 16.9
+     - 2.0
+   * - BUFx2 SLVT, 40 um
+     - 34.5
+     - 62.4
+     - 1.81
+   * - BUFx2 SLVT, 80 um
+     - 71.1
+     - 119.2
+     - 1.68
+   * - BUFx2 SLVT, 120 um
+     - 118.6
+     - 185.7
+     - 1.57
+   * - BUFx4f SLVT, 80 um
+     - 65.2
+     - 104.0
+     - 1.60
+   * - BUFx12f SLVT, 160 um
+     - 162.9
+     - 232.9
+     - 1.43
+
+The driver's share keeps the ratio over 1.5 wherever the added FF delay is near the 37.5 ps needed.
 
 Repair and routing
 ------------------
