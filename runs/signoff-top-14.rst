@@ -59,6 +59,10 @@ With the setup row removed, ``signoff run --only slack -j 14 --out build/signoff
 (10:35 to 10:41 UTC, 337 s) ended ``SIGNOFF PARTIAL``, slack open: 24 of 30 items passed, and the six hold misses stand
 under the pending row.
 
+A second draw of drc windows, ``signoff run --only drc --seed 7 -j 14 --out build/signoff/drc-top-26-seed7`` (10:44 to
+11:43 UTC, 2,772 s), passed on 583 other windows of the same GDS: 0 judged markers, 287,298 in the rules that stock
+blocks break too.
+
 Own checks on top-26 (make, at commit aa19c9e, beside the run or after it):
 
 .. list-table::
