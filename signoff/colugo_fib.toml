@@ -75,3 +75,9 @@ reason = "the DLLx1 lockup latch where chain 15 passes from the core flops to th
 what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the slave answers only OKAY (00) and SLVERR (10), as the interface specification states, so bit 0 of each response is always 0"
+
+# ECC_UNCORRECTABLE keeping 15 bits of its sum below saturation: the ecc run's counter range reads it at 36,000 and
+# at saturation
+[[fault]]
+patch = "tests/cases/faults/ecc_uncorrectable_bit15.patch"
+fails = "bench:run/test=ecc"

@@ -2098,6 +2098,69 @@ module colugo_fib_tb
     ecc_ce_expected = 0;
     axi_write(REG_ECC_CORRECTED, 32'h0, response);
     counted_lookups(keys, "after the clears");
+    check_counter_range();
+  endtask
+
+  // ECC_CORRECTED and ECC_UNCORRECTABLE through their upper half and into saturation at 65,535. Four hosts, each
+  // under a prefix of its own, have their prefixes in banks 0 to 3 and their buckets in banks 4 to 7, so that no bank
+  // serves a prefix read and a host read with errors in one cycle, which would count once. Each of these reads holds
+  // a corrected word (the entry that hits) and an uncorrectable one (the other prefix way, or an empty slot of the
+  // bucket), so a lookup adds 2 to each counter. Both lanes send all the time, each through the four hosts in turn.
+  task automatic check_counter_range();
+    // per lane: 36,000 of each after the first step (bit 15 set, below saturation), 68,000 after the second
+    int lookups_per_step [2] = '{9000, 8000};
+    int code;
+    int ids [4];
+    int ue_location [$];
+    logic [11:0] vrf;
+    logic [11:0] pid;
+    logic [63:0] prefix;
+    logic [63:0] iid;
+    logic [31:0] location_read;
+    prefix_view_t pv;
+    host_view_t hv;
+    for (int k = 0; k < 4; k++) begin
+      vrf = 12'h0E4 + 12'(k);
+      prefix = prefix_at(vrf, k, 90, 91);
+      prefix_insert(vrf, prefix, code, pid);
+      check_code("PREFIX_INSERT for the counter range", code, RC_OK);
+      iid = iid_at(pid, k + 4, 100, 101);
+      host_insert(vrf, prefix, iid, random_nexthop());
+      ids[k] = add_key(vrf, prefix, iid);
+      pv = prefix_view(vrf, prefix);
+      hv = host_view(pid, iid);
+      if (!pv.found || hv.lowest_match != 0) begin
+        fail($sformatf("counter range: host %0d not in slot 0 of its bucket", k));
+        return;
+      end
+      flip_bits(pv.bank, pv.way, pv.row[pv.way], 5);
+      flip_bits(pv.bank, 1 - pv.way, pv.row[1 - pv.way], 7, 9);
+      flip_bits(hv.bank, 2, hv.row[0], 100);
+      flip_bits(hv.bank, 4, hv.row[2], 0, 6);
+      ue_location.push_back(int'(location(pv.bank, 1 - pv.way, pv.row[1 - pv.way])));
+      ue_location.push_back(int'(location(hv.bank, 4, hv.row[2])));
+    end
+    write_reg(REG_ECC_CORRECTED, 32'h0);
+    write_reg(REG_ECC_UNCORRECTABLE, 32'h0);
+    ecc_ce_expected = 0;
+    ecc_ue_expected = 0;
+    foreach (lookups_per_step[step]) begin
+      for (int i = 0; i < lookups_per_step[step]; i++) begin
+        for (int lane = 0; lane < 2; lane++) begin
+          count_probe_errors(ids[(i + 2 * lane) % 4]);
+          send_one(lane, ids[(i + 2 * lane) % 4]);
+        end
+      end
+      drain_all_answered($sformatf("counter range step %0d", step));
+      note($sformatf("counter range step %0d: %0d corrected and %0d uncorrectable bank-cycles counted by the bench",
+                     step, ecc_ce_expected, ecc_ue_expected));
+      expect_reg(REG_ECC_CORRECTED, ecc_ce_expected > 65535 ? 65535 : ecc_ce_expected);
+      expect_reg(REG_ECC_UNCORRECTABLE, ecc_ue_expected > 65535 ? 65535 : ecc_ue_expected);
+      read_reg(REG_ECC_LOCATION, location_read);
+      if (!(int'(location_read) inside {ue_location}))
+        fail($sformatf("counter range step %0d: ECC_LOCATION reads %08h, not one of the uncorrectable words", step,
+                       location_read));
+    end
   endtask
 
 
