@@ -9,7 +9,7 @@ BANK_SIGNOFF_JOBS ?= 4
 all: help
 
 help:
-	@echo "make ci          what CI runs: hash check, model tests, sign-off lock/design/bench, early checks, fib_bank placement"
+	@echo "make ci          what CI runs: hash check, model tests, sign-off function checks and planted fault, early checks, fib_bank placement"
 	@echo "make model       Murphi models of the update protocol (needs rumur)"
 	@echo "make bench       sign-off function checks of the top (bench on RTL, mutants)"
 	@echo "make signoff     both levels from a clean checkout to GDS, then the sign-off command and own checks"
@@ -35,14 +35,14 @@ fourstate:
 
 -include mk/*.mk
 
-# what CI runs on every landing: function sign-off of the top (the partition is tested where it stands), the
-# partition through global placement with its checks, and the early constraint checks of both levels
+# what CI runs on every landing: function sign-off of the top with the planted fault of the sign-off configuration
+# (the partition is tested where it stands), the partition through global placement with its checks, and the early constraint checks of both levels
 ci: hash-check model-test fourstate
 	$(MAKE) --no-print-directory -j 2 ci-function ci-physical BANK_VIEW_SOURCE=4_cts
 	@echo "ci: 6 passed, 0 failed"
 
 ci-function:
-	$(SIGNOFF) run signoff/colugo_fib.toml -j 6 --only lock,design,bench,coverage,mutants,goals --out build/signoff/ci-function
+	$(SIGNOFF) run signoff/colugo_fib.toml -j 6 --only lock,design,bench,coverage,mutants,goals,faults --out build/signoff/ci-function
 
 ci-physical: ci-place ci-early
 
