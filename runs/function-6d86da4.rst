@@ -58,3 +58,13 @@ faults-ecc
 
 Scratch builds of the same bench with the fault, and with the same fault in ECC_CORRECTED instead, each failed the ecc
 run twice: at step 0 (0x0CA0 read, 0x8CA0 expected) and at step 1 (0x09A0 read, 0xFFFF expected).
+
+gatesim-synth
+-------------
+
+``signoff run signoff/colugo_fib.toml -j 8 --only gatesim --out build/signoff/gatesim-synth`` in a clean clone at
+commit 0016aed (same RTL and bench as 6d86da4), on the top's synthesized netlist made there by CI's early checks, 00:18
+to 00:47 UTC beside the CI trial. It ended ``ERROR gatesim 12 of 13 items passed``: every run of the synthesized netlist
+passed from seed1, seed2, seed3 and all ones, the ecc run with the same counts at both steps of the counter range
+(cycles 23703 and 33753); the final netlist's item is an error, since that clone holds no routed top
+(``6_final.odb``). The final netlist of top-26 has not run the current bench.
