@@ -58,6 +58,8 @@ faults-ecc
 
 Scratch builds of the same bench with the fault, and with the same fault in ECC_CORRECTED instead, each failed the ecc
 run twice: at step 0 (0x0CA0 read, 0x8CA0 expected) and at step 1 (0x09A0 read, 0xFFFF expected).
+A scratch build of the bench whose list of uncorrectable words had each row off by one failed the ECC_LOCATION check
+at both steps (``ECC_LOCATION reads 00003c65, not one of the uncorrectable words``).
 
 gatesim-synth
 -------------
