@@ -71,7 +71,10 @@ given in the Colugo-FIB Interface, section Resets at the ports. The sender spend
 send on both lanes in every cycle. A request sent without a credit may be dropped, and a drop sets LOOKUP_ERROR, which
 software can poll. Responses have no back-pressure, so the receiver must be able to take two responses in every cycle,
 on either lane and in any order, and identify each by its tag. The block sustains at least 1.8 lookups per cycle with
-random keys that all hit and spread over many prefixes, and answers in at most 23 cycles without contention.
+random keys that all hit and spread over many prefixes, and answers in at most 23 cycles without contention. The rate
+holds while no eastern bank (2, 3, 6 or 7) receives more than 1.4 times the mean share of the prefix probes or of the
+host probes, as defined in the Colugo-FIB Specification, section Throughput. About one in 20 tables of 256 random
+prefixes exceeds that and can then fall below 1.8. With 1,024 random prefixes, fewer than one table in 100,000 does.
 
 Power-up
 ========

@@ -247,10 +247,20 @@ Throughput
 
 With random keys that all hit, both lanes sending whenever they hold a credit and the AXI port writing at full rate, the
 block must sustain at least 1.8 lookups per cycle with ``PROBE_DEPTH`` at 4, and 1.6 with ``PROBE_DEPTH`` at 2. The
-keys are drawn evenly from hosts under many random prefixes, for example 256 prefixes with two hosts each, so that the
-probes spread evenly over the banks. An eastern bank issues at most 4 probes of a class in its 10-cycle return credit
-loop, so keys that send it more than 0.4 probes of a class per cycle get fewer lookups per cycle. The cycle-level
-queueing model (model/queue_model.py) predicts the following figures.
+keys are drawn evenly from hosts under many random prefixes, for example 256 prefixes with two hosts each. At
+``PROBE_DEPTH`` 4 the figure holds while no eastern bank receives more than 1.4 times the mean share (one eighth) of the
+prefix probes or of the host probes. In that example the bound allows at most 44 of the 256 prefixes or 89 of the 512
+hosts in one eastern bank. A table of 256 random prefixes exceeds it in about one draw in 20 and can then fall below
+1.8. A table of 1,024 random prefixes exceeds it in fewer than one draw in 100,000.
+
+An eastern bank issues at most 4 probes of a class in its 10-cycle return credit loop, which is 0.4 per cycle. Its probe
+queues fill before it reaches that rate, and a lookup that waits for them holds up the lookups behind it. A bank that
+takes a larger share than the others therefore lowers the lookup rate even while it receives fewer than 0.4 probes of a
+class per cycle. With one eastern bank at 1.6 times the mean share of one class and the other banks even, that bank
+receives 0.36 probes of the class per cycle and the rate falls to 1.80. The bound of 1.4 keeps the queueing model at
+1.84 lookups per cycle or more, with one eastern bank at the bound and for the most loaded of 2,000 drawn tables within
+it, because the model has given up to 0.04 more than the RTL for the same shares. model/probe_spread.py gives these
+figures. With even shares, the cycle-level queueing model (model/queue_model.py) predicts the following figures.
 
 .. list-table:: Lookups per cycle predicted by the queueing model (20,000 cycles, one engine access every 8 cycles)
    :header-rows: 1

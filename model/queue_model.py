@@ -61,12 +61,14 @@ class Lookup:
 
 
 class Pipeline:
-    def __init__(self, probe_depth, return_depth, seed=1, hit_fraction=1.0, update_interval=UPDATE_INTERVAL):
+    def __init__(self, probe_depth, return_depth, seed=1, hit_fraction=1.0, update_interval=UPDATE_INTERVAL,
+                 shares=None):
         self.probe_depth = probe_depth
         self.return_depth = return_depth
         self.random = random.Random(seed)
         self.hit_fraction = hit_fraction
         self.update_interval = update_interval
+        self.shares = shares
         self.cycle = 0
         self.events = [[] for _ in range(HORIZON)]
 
@@ -127,11 +129,16 @@ class Pipeline:
         self.input_queues[lane].append(lookup)
         assert len(self.input_queues[lane]) <= INPUT_DEPTH
 
+    # shares, when given, are two lists of eight bank weights, for the prefix bank and for the host bank
     def send_random(self):
         for lane in range(NUM_LANES):
             if self.sender_credits[lane]:
                 hit = self.random.random() < self.hit_fraction
-                self.send(lane, self.random.randrange(NUM_BANKS), self.random.randrange(NUM_BANKS), hit)
+                if self.shares is None:
+                    banks = self.random.randrange(NUM_BANKS), self.random.randrange(NUM_BANKS)
+                else:
+                    banks = [self.random.choices(range(NUM_BANKS), weights)[0] for weights in self.shares]
+                self.send(lane, *banks, hit)
 
     # prefix hash and bank select, head of line only
     def select_prefix_banks(self):
@@ -240,8 +247,8 @@ class Pipeline:
         self.cycle += 1
 
 
-def sustained(probe_depth, return_depth, cycles, warmup, seed, update_interval=UPDATE_INTERVAL):
-    pipeline = Pipeline(probe_depth, return_depth, seed, update_interval=update_interval)
+def sustained(probe_depth, return_depth, cycles, warmup, seed, update_interval=UPDATE_INTERVAL, shares=None):
+    pipeline = Pipeline(probe_depth, return_depth, seed, update_interval=update_interval, shares=shares)
     for _ in range(warmup):
         pipeline.step()
     responses = pipeline.responses
