@@ -137,8 +137,8 @@ top-synth: bank-views
 top-floorplan: top-synth
 	$(call checked_stage,$(TOP_STAMPS)/floorplan,$(TOP_STAMPS)/synth,\
 	  $(TOP_CONFIG) flow/floorplan.py flow/colugo_fib/pins.tcl flow/colugo_fib/banks.tcl flow/colugo_fib/grid.tcl \
-	  flow/colugo_fib/grid_straps.tcl \
-	  flow/scan_swap.tcl,$(TOP_RESULTS)/2_floorplan.odb,\
+	  flow/colugo_fib/grid_straps.tcl flow/colugo_fib/grid_post.tcl flow/colugo_fib/grid_m8.tcl flow/colugo_fib/stack_vias.tcl \
+	  flow/colugo_fib/stack_cuts.tcl flow/scan_swap.tcl,$(TOP_RESULTS)/2_floorplan.odb,\
 	  mkdir -p $(TOP_OBJECTS) && openroad -python flow/floorplan.py --level colugo_fib \
 	    --odb $(TOP_RESULTS)/1_synth.odb --out-dir $(TOP_OBJECTS) $(TOP_PLAN_ARGS) && \
 	  $(TOP_FLOW) do-floorplan)
@@ -168,7 +168,8 @@ top-cts: top-place
 # global route and repair on its parasitics, judged before detailed routing starts
 # The top's own script sets the global router's layer range so that M7 over the partitions counts (see the script).
 top-grt: top-cts
-	$(call checked_stage,$(TOP_STAMPS)/grt,$(TOP_STAMPS)/cts,$(TOP_CONFIG) flow/colugo_fib/global_route.tcl flow/colugo_fib/clock_groups.tcl,\
+	$(call checked_stage,$(TOP_STAMPS)/grt,$(TOP_STAMPS)/cts,$(TOP_CONFIG) flow/colugo_fib/global_route.tcl flow/colugo_fib/clock_groups.tcl \
+	  flow/colugo_fib/skew_routed.tcl flow/colugo_fib/skew_balance.tcl,\
 	  $(TOP_RESULTS)/5_1_grt.odb,\
 	  $(TOP_FLOW) $(TOP_LATE) run RUN_SCRIPT=flow/colugo_fib/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt && \
 	  grep -q '^global_route: written 5_1_grt.odb' $(TOP_WORK)/logs/asap7/colugo_fib/$(TOP_VARIANT)/5_1_grt.log)
@@ -416,11 +417,11 @@ top-eco6-swaps: top-eco6
 	    RUN_LOG_NAME_STEM=5_6_swap_flavours && \
 	  grep -q '^swap_flavours: written 5_route.odb' $(ECO6S_LOGS)/5_6_swap_flavours.log)
 
-# the routed top that the final stage, the views, the checks and sign-off read: the sixth repair round's with its
-# flavour swaps (TOP_ROUND = 6, the default), the fifth's with its stacks' added cuts and its flavour swaps (5), the
-# fourth's (4), the route stage's (0), or that of an earlier
-# round (1 to 3), whose tables name the cells of top-17's netlist and which run at commit ff9b6a7
-TOP_ROUND ?= 6
+# the routed top that the final stage, the views, the checks and sign-off read: the route stage's (TOP_ROUND = 0, the
+# default), whose floorplan carries the M8 straps, narrowed stacks and added cuts (flow/colugo_fib/grid_post.tcl).
+# The repair rounds 4 to 6 name the cells of top-22's netlist and add that metal after routing, so they run at commit
+# 40568c3; rounds 1 to 3 name the cells of top-17's netlist and run at commit ff9b6a7.
+TOP_ROUND ?= 0
 ifeq ($(TOP_ROUND),6)
 TOP_FINAL_RESULTS = $(ECO6S_RESULTS)
 TOP_FINAL_OBJECTS = $(ECO6S_OBJECTS)

@@ -43,6 +43,8 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.35
 export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
 export PDN_TCL = flow/colugo_fib/grid.tcl
+# M8 straps over the partitions, and their stacked vias narrowed to the M7 width limit with added cuts (see the script)
+export POST_PDN_TCL = flow/colugo_fib/grid_post.tcl
 
 # placement
 export PLACE_DENSITY = 0.55
@@ -59,7 +61,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = constraints/colugo_fib.sdc
 export PRE_CTS_TCL = flow/colugo_fib/pre_cts.tcl
 # the tree builder balances the partitions' clock pins with the insertion delay that their timing views give
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# SLVT, since the lookup inputs lose a tenth of the clock latency to each side of their window (see skew_balance.tcl)
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 25
 export POST_CTS_TCL = flow/colugo_fib/post_cts.tcl

@@ -92,11 +92,21 @@ proc trim_branch {root_name group} {
     estimate_parasitics -global_routing
   }
 }
+::clock_groups_report global_route "clock groups on the global routes, before the tree is balanced again"
+# the tree balanced again on the global routes (see the script): nets split where a load is over 40 ps late, then the
+# register groups brought to the arrival that 2% of the registers exceed
+source flow/colugo_fib/skew_routed.tcl
+::skew::rebalance_routed 40.0 0.02 3
 ::clock_groups_report global_route "clock groups on the global routes, before the branches are trimmed"
 trim_branch port_tree_root_buf west_branch
 trim_branch port_tree_far_root_buf far_branch
 estimate_parasitics -placement
 estimate_parasitics -global_routing
+# the port budgets count from the register nearest the mean arrival on the global routes, not from the one that the
+# tree stage chose on its placement estimate
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 
 # repair on global-route parasitics, each change legalized and rerouted
 # test_mode is held by case analysis, and repair skips a constant net, so its wire across the die stays unbuffered

@@ -1,9 +1,13 @@
 # M8 straps over the partitions. pdngen cannot lay them: in the partitions' macro grid they stop its M6 to M9 stacks,
 # and in a core grid they are cut at every partition. So each partition gets a VSS and a VDD strap in every band
 # between its M6 supply pins, where no stack lands, and a via to each M9 strap of the same net above it. The straps
-# go in with the repair round after routing (mk/flow.mk), because the top's signals stop at M7.
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco_placed.odb 5_route.sdc
+# go in after pdngen at the floorplan stage (flow/colugo_fib/grid_post.tcl), since the top's signals stop at M7; with
+# ::grid_m8_trial set, it works on the database that the caller has loaded and writes nothing. Without it, it reads
+# and writes a repair round's 5_4_eco_placed.odb (the rounds after routing of commit 40568c3, outside the chain).
+if {![info exists ::grid_m8_trial]} {
+  source $::env(SCRIPTS_DIR)/load.tcl
+  load_design 5_4_eco_placed.odb 5_route.sdc
+}
 
 set block [ord::get_db_block]
 set m8 [[ord::get_db_tech] findLayer M8]
@@ -92,5 +96,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "grid_m8: $straps M8 straps and $vias vias to M9 over the partitions"
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
-puts "grid_m8: written 5_4_eco_placed.odb"
+if {![info exists ::grid_m8_trial]} {
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
+  puts "grid_m8: written 5_4_eco_placed.odb"
+}

@@ -22,8 +22,16 @@ if {$together} {
 } else {
   load_design 4_cts.odb 4_cts.sdc
 }
+# the tree stage's estimate of the clock wires (flow/colugo_fib/pre_cts.tcl), which a new session does not keep
+set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+if {!$together} {
+  # the port budgets count from the register nearest the mean arrival in this session's estimate
+  set ::clock_tree_built 1
+  source $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+}
 
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1

@@ -19,8 +19,12 @@
 # Sourced by flow/colugo_fib/post_cts.tcl in a session with the constraints read, propagated clocks and the tree's
 # placement estimate (flow/colugo_fib/pre_cts.tcl sets the clock wires' RC).
 
+# The root buffer and the partitions' repeaters are SLVT, as the tree builder's buffers are (CTS_BUF_LIST): the
+# partitions' chains set the registers' target, and every picosecond of latency costs the lookup inputs a tenth of it
+# in setup and in hold through the 5% derates. The delay chains stay LVT, since they are there for their delay.
 namespace eval ::skew {
   variable delay_master BUFx12_ASAP7_75t_L
+  variable tree_master BUFx12_ASAP7_75t_SL
   variable count 0
   variable isolated 0
   variable step 21.0
@@ -214,7 +218,7 @@ proc ::skew::strip_root_delay {} {
 # 130 um away, itself: on top-14 (SS, extracted) the mux took 91 ps with an output slew of 148 ps, and the first
 # buffer on that wire 67 ps. The buffer's input sees a short wire; the rest of the tree hangs on its output.
 proc ::skew::root_buffer {} {
-  variable delay_master
+  variable tree_master
   set block [ord::get_db_block]
   set mux [$block findInst u_clocks.u_clock_mux.u_mux]
   set root [[$mux findITerm Y] getNet]
@@ -226,7 +230,7 @@ proc ::skew::root_buffer {} {
   }
   set net [odb::dbNet_create $block skew_root_y]
   $net setSigType CLOCK
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_master] skew_root]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tree_master] skew_root]
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $net
@@ -244,8 +248,8 @@ proc ::skew::root_buffer {} {
   foreach iterm [$scan_net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-      puts "skew_balance: [$inst getName] on scan_clk from [[$inst getMaster] getName] to $delay_master"
-      $inst swapMaster [[ord::get_db] findMaster $delay_master]
+      puts "skew_balance: [$inst getName] on scan_clk from [[$inst getMaster] getName] to $tree_master"
+      $inst swapMaster [[ord::get_db] findMaster $tree_master]
     }
   }
 }
@@ -337,12 +341,12 @@ proc ::skew::unclone_mux {} {
 # 90 um, the first beside the root driver so that the root net carries no long wire. The macro tree's
 # buffers left without a load are removed; the balance then brings the partitions to one arrival.
 proc ::skew::partition_tree {} {
-  variable delay_master
+  variable tree_master
   set step_um 90.0
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set step [expr {round($step_um * $units)}]
-  set master [[ord::get_db] findMaster $delay_master]
+  set master [[ord::get_db] findMaster $tree_master]
   set root [::skew::root_net]
   # with the root buffer in, the tree hangs on its output
   set skew_root [$block findInst skew_root]
