@@ -139,10 +139,16 @@ proc ::skew::routed_edit {script} {
 proc ::skew::rebalance_routed {threshold tail passes} {
   variable count
   set root [::skew::root_net]
-  # the delay chains continue the tree stage's numbering
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^skew_delay_([0-9]+)$} [$inst getName] -> number] && $number >= $count} {
+  variable split
+  # new cells and nets take numbers that no instance or net of the tree stage holds, since repair may have removed a
+  # cell and kept its net's name
+  set block [ord::get_db_block]
+  foreach object [concat [$block getInsts] [$block getNets]] {
+    if {[regexp {^skew_delay_([0-9]+)(_y)?$} [$object getName] -> number] && $number >= $count} {
       set count [expr {$number + 1}]
+    }
+    if {[regexp {^skew_split_([0-9]+)(_y)?$} [$object getName] -> number] && $number >= $split} {
+      set split [expr {$number + 1}]
     }
   }
   # partitions count at the target, so that they neither get delay nor set it
@@ -161,11 +167,11 @@ proc ::skew::rebalance_routed {threshold tail passes} {
         [lindex $entry 1]]
     }
     ::skew::routed_edit {
-      set count 0
+      set changed 0
       foreach entry $late {
-        incr count [::skew::split_net [lindex $entry 0]]
+        incr changed [::skew::split_net [lindex $entry 0]]
       }
-      set count
+      set changed
     }
     ::skew::summary "after splitting round $round" [::skew::groups [::skew::walk $root 0] $offset]
   }
