@@ -94,9 +94,9 @@ proc trim_branch {root_name group} {
 }
 ::clock_groups_report global_route "clock groups on the global routes, before the tree is balanced again"
 # the tree balanced again on the global routes (see the script): nets split where a load is over 40 ps late, then the
-# register groups brought to the arrival that 2% of the registers exceed
+# register groups brought to the registers' mean
 source flow/colugo_fib/skew_routed.tcl
-::skew::rebalance_routed 40.0 0.02 3
+::skew::rebalance_routed 40.0 3
 ::clock_groups_report global_route "clock groups on the global routes, before the branches are trimmed"
 trim_branch port_tree_root_buf west_branch
 trim_branch port_tree_far_root_buf far_branch

@@ -5,12 +5,15 @@
 # saw 131.8 ps where the tree stage's estimate gave about 21, and 439 registers below it came 81 ps late.
 #
 # First, each buffered tree net of six loads or more whose latest load arrives more than a threshold after its
-# driver's output is split (a net of fewer loads is a trunk, whose wire a copy of its driver would not shorten):
-# its loads are cut in two along the longer side of their box, the half nearer the driver keeps it, and the other half
-# gets a copy of the driver at its loads' centre, fed from the driver's own input. Then every register group is brought to one
-# target by the tree stage's delay chains (flow/colugo_fib/skew_balance.tcl), the target being the arrival that a
-# small share of the registers exceed. The partitions are left out of both: their chains stay as the tree stage built
-# them, and the port branches are trimmed after this by flow/colugo_fib/global_route.tcl.
+# driver's output is split (a net of fewer loads is a trunk, whose wire a copy of its driver would not shorten): its
+# loads are cut in two along the longer side of their box, the half nearer the driver keeps it, and the other half
+# gets a copy of the driver at its loads' centre, fed from the driver's own input. Then every register group is brought
+# to the registers' mean arrival: a subtree whose earliest group is late loses stages of the delay chains that the tree
+# stage put above it (flow/colugo_fib/skew_balance.tcl), and early groups get new stages. The mean, not the latest
+# group, is the target, because the lookup inputs lose a tenth of the latency to each side of their window: padding to
+# the axi_clk registers, which came out 58 ps after the mean on top-27's first global routes, raised every register by
+# 68 ps. The partitions are left out: their chains stay as the tree stage built them, and the port branches are trimmed
+# after this by flow/colugo_fib/global_route.tcl.
 #
 # Sourced by global_route.tcl in a session with the global routes, propagated clocks and their estimate.
 
@@ -126,6 +129,103 @@ proc ::skew::late_nets {threshold} {
   return [lsort -real -decreasing -index 1 $out]
 }
 
+# the earliest group under a node; a partition or a subtree with one never counts as late
+proc ::skew::earliest {node} {
+  lassign $node iterm kind children value weight
+  switch -- $kind {
+    node {
+      set earliest 1e9
+      foreach child $children {
+        set earliest [expr {min($earliest, [::skew::earliest $child])}]
+      }
+      return $earliest
+    }
+    partition { return -1e9 }
+    default { return $value }
+  }
+}
+
+# the delay chain buffers that feed a pin one after another, nearest first, each driving nothing else
+proc ::skew::chain_above {iterm} {
+  set chain {}
+  set pin $iterm
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match skew_delay_* [[$driver getInst] getName]]} {
+      break
+    }
+    set loads 0
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads != 1} {
+      break
+    }
+    set inst [$driver getInst]
+    lappend chain $inst
+    set pin [$inst findITerm A]
+  }
+  return $chain
+}
+
+proc ::skew::remove_stage {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# top-down: each late subtree loses the chain stages that its earliest group can spare, less what its parents lost
+proc ::skew::trim_plan {nodes target taken} {
+  variable step
+  set plan {}
+  foreach node $nodes {
+    lassign $node iterm kind children
+    set earliest [::skew::earliest $node]
+    if {$earliest < -1e8 || $earliest > 1e8} {
+      continue
+    }
+    set excess [expr {$earliest - $target - $taken}]
+    set chain [::skew::chain_above $iterm]
+    set stages [expr {min([llength $chain], int(floor($excess / $step + 0.3)))}]
+    if {$stages > 0} {
+      lappend plan [lrange $chain 0 [expr {$stages - 1}]]
+    } else {
+      set stages 0
+    }
+    if {$kind eq "node"} {
+      lappend plan {*}[::skew::trim_plan $children $target [expr {$taken + $stages * $step}]]
+    }
+  }
+  return $plan
+}
+
+# the registers' mean arrival, each group weighted by its registers
+proc ::skew::register_mean {groups} {
+  set sum 0.0
+  set weight 0
+  foreach group $groups {
+    lassign $group value count
+    if {$count > 0} {
+      set sum [expr {$sum + $value * $count}]
+      incr weight $count
+    }
+  }
+  return [expr {$sum / $weight}]
+}
+
 # one round of edits between the incremental global routes, then the estimate again
 proc ::skew::routed_edit {script} {
   global_route -start_incremental
@@ -136,10 +236,10 @@ proc ::skew::routed_edit {script} {
   return $changed
 }
 
-proc ::skew::rebalance_routed {threshold tail passes} {
+proc ::skew::rebalance_routed {threshold passes} {
   variable count
-  set root [::skew::root_net]
   variable split
+  set root [::skew::root_net]
   # new cells and nets take numbers that no instance or net of the tree stage holds, since repair may have removed a
   # cell and kept its net's name
   set block [ord::get_db_block]
@@ -176,17 +276,24 @@ proc ::skew::rebalance_routed {threshold tail passes} {
     ::skew::summary "after splitting round $round" [::skew::groups [::skew::walk $root 0] $offset]
   }
 
-  set groups [::skew::groups [::skew::walk $root 0] $offset]
-  set target [::skew::weighted_quantile $groups $tail]
-  puts [format "skew_routed: target %.1f ps (%.1f%% of the registers later)" $target [expr {100.0 * $tail}]]
+  set target [::skew::register_mean [::skew::groups [::skew::walk $root 0] $offset]]
+  puts [format "skew_routed: target %.1f ps, the registers' mean" $target]
   for {set pass 1} {$pass <= $passes} {incr pass} {
-    set plan [::skew::assign [::skew::walk $root 0] $offset $target 0.0]
+    set nodes [::skew::walk $root 0]
+    set trims [::skew::trim_plan $nodes $target 0.0]
+    set plan [::skew::assign $nodes $offset $target 0.0]
+    set removed [tcl::mathop::+ 0 {*}[lmap t $trims {llength $t}]]
     set stages [tcl::mathop::+ 0 {*}[lmap p $plan {lindex $p 1}]]
-    puts "skew_routed: pass $pass, $stages delay buffers at [llength $plan] points"
-    if {$stages == 0} {
+    puts "skew_routed: pass $pass, $removed chain stages out at [llength $trims] points, $stages in at [llength $plan] points"
+    if {$removed == 0 && $stages == 0} {
       break
     }
     ::skew::routed_edit {
+      foreach chain $trims {
+        foreach inst $chain {
+          ::skew::remove_stage $inst
+        }
+      }
       foreach entry $plan {
         ::skew::insert_chain {*}$entry
       }
