@@ -384,11 +384,32 @@ counts standard cells without fill, taps included, and utilization adds the six 
        (drc-top-26-seed7)
      - 10,158 cell area (sign-off)
      - 71.7% (sign-off)
+   * - bank-13
+     - final, GDS written, repair stage after routing, views (the partition's files of bank-12; synthesis to the tree
+       stage in a clean clone)
+     - 11.3
+     - 0
+     - no violation in the flow's report
+     - 0
+     - 0
+     - 12,807 design area (flow report)
+     - 55%
+   * - top-27
+     - global route, repaired (empty build folder; grid metal in the floorplan, SLVT tree, tree balanced again on the
+       global routes); detailed routing started
+     - -43.9
+     - -70
+     - +15.0 at SS (FF not reported)
+     - 0
+     - not routed
+     - 202,524 design area (flow report)
+     - 72%
 
 Records: `bank-1 <bank-1.rst>`_, `bank-2 <bank-2.rst>`_, `bank-3 <bank-3.rst>`_, `bank-4 <bank-4.rst>`_, `bank-5 <bank-5.rst>`_, `bank-6 <bank-6.rst>`_, `top-1 <top-1.rst>`_, `top-2 <top-2.rst>`_, `bank-7 <bank-7.rst>`_, `top-3 <top-3.rst>`_, `top-4 <top-4.rst>`_, `top-5 <top-5.rst>`_ (top-6 inside it), `top-7 <top-7.rst>`_, `top-8 <top-8.rst>`_, `top-9 <top-9.rst>`_, `top-10 <top-10.rst>`_, `bank-8 <bank-8.rst>`_, `top-11 <top-11.rst>`_, `bank-9 <bank-9.rst>`_, `top-12 <top-12.rst>`_, `bank-10 <bank-10.rst>`_, `top-14 <top-14.rst>`_ (top-13 inside it), `top-15 <top-15.rst>`_ (stopped at the tree stage), `top-16 <top-16.rst>`_ (stopped in detailed routing), `top-17 <top-17.rst>`_ (routed to GDS in a second session), `top-18 <top-18.rst>`_ (the repair round after routing; its routing not finished), `top-19 <top-19.rst>`_ (the repair round routed in full, GDS), `top-20 <top-20.rst>`_ (a second round, routed, not taken: the moved scan outputs missed setup), `top-21 <top-21.rst>`_ (the second round with repeaters, taken: slew from 27 pins to 7, hold at FF from 189 endpoints to 10), `bank-12 <bank-12.rst>`_ (empty build folder), `top-22 <top-22.rst>`_ (the mended RTL and the M8 and M9 grid, empty build folder), `top-23 <top-23.rst>`_ (a repair round on top-22 with M8 straps over the partitions; the grid trial inside it), `top-24 <top-24.rst>`_ (a trial of the tree fixes to global route), `top-25 <top-25.rst>`_ (a second repair round
 with the partitions' stacks narrowed to the M7 width limit; the ir trials of the stacks inside it), `top-26
 <top-26.rst>`_ (a third repair round, with branch pins for the update-response misses and the SLVT leaf; the port tree
-trials inside it).
+trials inside it), `top-27 <top-27.rst>`_ (a new layout from an empty build folder with the grid metal in the
+floorplan and the tree balanced again on the global routes; bank-13 and the tree trials inside it).
 
 Sign-off runs: `signoff-bank-1 <signoff-bank-1.rst>`_, `signoff-bank-2 <signoff-bank-2.rst>`_, `signoff-bank-3 <signoff-bank-3.rst>`_ (SIGNOFF PASS), `signoff-bank-4 <signoff-bank-4.rst>`_ (SIGNOFF PASS), `signoff-top-1 <signoff-top-1.rst>`_ (first run of the routed top, misses in signoff/pending), `signoff-bank-5 <signoff-bank-5.rst>`_ (SIGNOFF PASS, from an empty build folder), `signoff-top-2 <signoff-top-2.rst>`_ (the top of top-11), `signoff-bank-6 <signoff-bank-6.rst>`_ (SIGNOFF PASS, bank-9), `signoff-top-3 <signoff-top-3.rst>`_ (first full run on the routed top, top-12), `signoff-top-4 <signoff-top-4.rst>`_ (top-12 after the repair after routing, a trial copy), `signoff-bank-7 <signoff-bank-7.rst>`_ (SIGNOFF PASS, bank-10), `signoff-top-5 <signoff-top-5.rst>`_ (top-14; rtl, ir and clock slew closed, slack and slew open), `signoff-bank-8 <signoff-bank-8.rst>`_ (SIGNOFF PASS, bank-11, new machine), `signoff-top-6 <signoff-top-6.rst>`_ (top-17, the current flow; slack, slew and clock slew open), `signoff-top-7 <signoff-top-7.rst>`_ (top-19 after the repair round, without drc; setup and clock slew closed, hold and slew open; drc on the same GDS in a later run of its own, pass), `signoff-top-8 <signoff-top-8.rst>`_ (top-19, every check but drc: 26 passed, slack and electrical open), `signoff-top-9 <signoff-top-9.rst>`_ (top-21, every check but drc: 26 passed; hold at 10 endpoints and slew at 7 pins open). `signoff-bank-9 <signoff-bank-9.rst>`_ (bank-12; bench failed on its divider model), `signoff-bank-10 <signoff-bank-10.rst>`_ (SIGNOFF PASS, bank-12 on the mended bench), `signoff-top-10 <signoff-top-10.rst>`_ (top-22, every check but drc, and its power and ir run), `signoff-top-11 <signoff-top-11.rst>`_ (top-23, every check but drc: 26 passed, slack and slew open),
 `signoff-top-12 <signoff-top-12.rst>`_ (top-25 before its flavour swaps; stopped once timing had reported),
