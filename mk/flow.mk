@@ -128,7 +128,7 @@ TOP_RTL = rtl/fib_pkg.sv rtl/fib_hash_pkg.sv $(sort $(wildcard rtl/common/*.sv))
 TOP_CONFIG = flow/colugo_fib/config.mk constraints/colugo_fib.sdc
 BANK_VIEWS = $(BANK_RESULTS)/fib_bank.lef $(BANK_RESULTS)/fib_bank_slow.lib $(BANK_RESULTS)/fib_bank_fast.lib
 
-.PHONY: top-picture top-port-tree-trial top-synth top-floorplan top-gp top-place top-cts top-grt top-route top-final top-views handoff top-report bank-picture
+.PHONY: top-picture top-port-tree-trial top-synth top-floorplan top-gp top-place top-cts top-grt top-grt-hold top-route top-final top-views handoff top-report bank-picture
 
 top-synth: bank-views
 	$(call checked_stage,$(TOP_STAMPS)/synth,,$(TOP_RTL) $(TOP_CONFIG) $(BANK_VIEWS),$(TOP_RESULTS)/1_synth.odb,\
@@ -174,8 +174,23 @@ top-grt: top-cts
 	  $(TOP_FLOW) $(TOP_LATE) run RUN_SCRIPT=flow/colugo_fib/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt && \
 	  grep -q '^global_route: written 5_1_grt.odb' $(TOP_WORK)/logs/asap7/colugo_fib/$(TOP_VARIANT)/5_1_grt.log)
 
-top-route: top-grt
-	$(call checked_stage,$(TOP_STAMPS)/route,$(TOP_STAMPS)/grt,$(TOP_CONFIG),$(TOP_RESULTS)/5_route.odb,\
+# Hold repair at both corners on the global routes (flow/colugo_fib/hold_routed.tcl), from a copy of the global route
+# stage's result that is taken again whenever that stage has run again, so that this stage gives the same result each
+# time it runs. It writes 5_1_grt.odb, which detailed routing reads, and puts the stage's constraints back.
+top-grt-hold: top-grt
+	$(call checked_stage,$(TOP_STAMPS)/grt-hold,$(TOP_STAMPS)/grt,$(TOP_CONFIG) flow/colugo_fib/hold_routed.tcl,\
+	  $(TOP_RESULTS)/5_1_grt_pre_hold.odb,\
+	  results=$(TOP_RESULTS) && \
+	  { cmp -s $(TOP_STAMPS)/grt $$results/5_1_grt_pre_hold.stamp || \
+	    { cp $$results/5_1_grt.odb $$results/5_1_grt_pre_hold.odb && \
+	      cp $$results/5_1_grt.sdc $$results/5_1_grt_pre_hold.sdc && \
+	      cp $(TOP_STAMPS)/grt $$results/5_1_grt_pre_hold.stamp; }; } && \
+	  $(TOP_FLOW) CORNERS='slow fast' run RUN_SCRIPT=flow/colugo_fib/hold_routed.tcl RUN_LOG_NAME_STEM=5_1_grt_hold && \
+	  grep -q '^hold_routed: written 5_1_grt.odb' $(TOP_WORK)/logs/asap7/colugo_fib/$(TOP_VARIANT)/5_1_grt_hold.log && \
+	  cp $$results/5_1_grt_pre_hold.sdc $$results/5_1_grt.sdc)
+
+top-route: top-grt-hold
+	$(call checked_stage,$(TOP_STAMPS)/route,$(TOP_STAMPS)/grt-hold,$(TOP_CONFIG),$(TOP_RESULTS)/5_route.odb,\
 	  $(TOP_FLOW) $(TOP_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Repair round of the routed top, in the chain to GDS (flow/colugo_fib/eco.tcl): flavour swaps for setup, delay cells
