@@ -157,7 +157,34 @@ The registers of both port branches lie within 29.0 ps of each other on the glob
 30 ps holds for the lookup port registers, which make check-skew-top judges on the routed top. Hold at FF is not repaired or reported after the tree stage, because
 this stage runs at SS alone. Design area 202,524 um2, 72% utilization (the tree stage's 201,011 um2).
 
-``make top-route TOP_CORES=11`` started detailed routing at 07:51 UTC. Sign-off has not run on this layout.
+Hold at both corners on the global routes
+-----------------------------------------
+
+Global routing repairs hold at SS alone, so the misses at FF that its balance and its routes leave were repaired by no
+stage. An STA session on the stage's database at FF, in func with ``axi_clk`` and the global routes that the
+database holds, read -40.6 ps on more than 400 endpoints (``upd_rsp_data`` of the update port the worst). A stage of
+its own now repairs hold at both corners on the global routes (``flow/colugo_fib/hold_routed.tcl``, make
+top-grt-hold), with ``axi_clk`` taken out of its constraints as in the tree's hold sessions. At commit 9681a76 it
+inserted 1,200 hold buffers in 15 minutes at 10 threads (2,102 endpoints before it over the margin):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before the stage
+     - after it
+   * - hold at FF in func (STA session, ``axi_clk`` in)
+     - -40.6 ps, over 400 endpoints
+     - -10.8 ps, 32 endpoints, every one a lookup input of lane 1 (``in_dst[57]`` the worst)
+   * - setup at SS (the stage's own session)
+     - -43.9 ps
+     - -42.8 ps, TNS -87 ps
+   * - design area
+     - 202,524 um2
+     - 202,678 um2, 72%
+
+Hold in shift and at TT were not judged at this stage. Detailed routing started once, at 07:51 UTC, before this stage
+existed, and was stopped. Sign-off has not run on this layout.
 
 Open after this run
 -------------------
@@ -167,3 +194,4 @@ Open after this run
   tree (``skew_delay_49``, 80 to 96 ps at SS in an STA session on a copy of the tree stage, global routes without the
   balance). Neither the split nor the balance shortens them.
 - Setup misses at ``scan_out[4]`` (the scan outputs' functional budget) by up to 43.9 ps on the estimate.
+- Hold at the lookup inputs of lane 1 misses by up to 10.8 ps at FF in func on the estimate.
