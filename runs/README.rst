@@ -415,4 +415,5 @@ Sign-off runs: `signoff-bank-1 <signoff-bank-1.rst>`_, `signoff-bank-2 <signoff-
 `signoff-top-12 <signoff-top-12.rst>`_ (top-25 before its flavour swaps; stopped once timing had reported),
 `signoff-top-13 <signoff-top-13.rst>`_ (top-25, every check: 26 passed, drc and ir among them; slack open; the runs
 electrical-top-25 and drc-top-25-seed7 inside it), `signoff-top-14 <signoff-top-14.rst>`_ (top-26, every check: 28
-passed; setup met, hold open; the runs slack-top-26 and drc-top-26-seed7 inside it). Function runs: `mutants-f8ef3e7 <mutants-f8ef3e7.rst>`_ (every mutant caught), `function-1cd56db <function-1cd56db.rst>`_ (the mended RTL and bench), `function-971e2ba <function-971e2ba.rst>`_ (the full return buffer check; every mutant caught), `function-6d86da4 <function-6d86da4.rst>`_ (the ECC counters through their range; the faults run faults-ecc inside it).
+passed; setup met, hold open; the runs slack-top-26 and drc-top-26-seed7 inside it), `signoff-bank-11
+<signoff-bank-11.rst>`_ (SIGNOFF PASS, bank-13, rebuilt on this machine). Function runs: `mutants-f8ef3e7 <mutants-f8ef3e7.rst>`_ (every mutant caught), `function-1cd56db <function-1cd56db.rst>`_ (the mended RTL and bench), `function-971e2ba <function-971e2ba.rst>`_ (the full return buffer check; every mutant caught), `function-6d86da4 <function-6d86da4.rst>`_ (the ECC counters through their range; the faults run faults-ecc inside it).
