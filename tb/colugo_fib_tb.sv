@@ -1589,6 +1589,47 @@ module colugo_fib_tb
     updater_idle = 1;
   endtask
 
+  // The Colugo-FIB Specification, section Throughput, holds 1.8 lookups a cycle while no eastern bank (2, 3, 6, 7)
+  // takes more than 1.4 times the mean share of the prefix probes or of the host probes. Lookups draw keys evenly,
+  // so each key adds one probe of each class: its prefix's bank and its host's bank. This prints the table's most
+  // loaded eastern bank of each class, in multiples of the mean share, and whether the table lies inside that bound.
+  function automatic void note_east_shares(int keys [$]);
+    int prefix_count [NUM_BANKS];
+    int host_count [NUM_BANKS];
+    int worst_bank = -1;
+    real worst = 0.0;
+    real share;
+    string worst_class = "";
+    foreach (prefix_count[bank]) begin
+      prefix_count[bank] = 0;
+      host_count[bank] = 0;
+    end
+    foreach (keys[i]) begin
+      prefix_count[prefix_view(key_vrf[keys[i]], key_prefix[keys[i]]).bank]++;
+      host_count[host_view(pid_of(key_vrf[keys[i]], key_prefix[keys[i]]), key_iid[keys[i]]).bank]++;
+    end
+    foreach (prefix_count[bank]) begin
+      if (bank % 4 < 2 || keys.size() == 0) continue;
+      share = real'(prefix_count[bank]) * NUM_BANKS / keys.size();
+      if (share > worst) begin
+        worst = share;
+        worst_bank = bank;
+        worst_class = "prefix";
+      end
+      share = real'(host_count[bank]) * NUM_BANKS / keys.size();
+      if (share > worst) begin
+        worst = share;
+        worst_bank = bank;
+        worst_class = "host";
+      end
+    end
+    note($sformatf("most loaded eastern bank: %0d with %.2f times the mean share of the %s probes (%s the bound of 1.4)",
+                   worst_bank, worst, worst_class, worst > 1.4 ? "over" : "inside"));
+    for (int bank = 0; bank < NUM_BANKS; bank++)
+      note($sformatf("bank %0d: %0d prefix probes, %0d host probes of %0d keys", bank, prefix_count[bank],
+                     host_count[bank], keys.size()));
+  endfunction
+
   task automatic run_workload();
     int keys [$];
     longint first;
@@ -1600,6 +1641,7 @@ module colugo_fib_tb
     start_run();
     populate(170, 6, keys);
     note($sformatf("table holds %0d prefixes and %0d hosts", table_prefix.size(), keys.size()));
+    note_east_shares(keys);
     check_first_ties();
     check_lookups(keys, 200, "after the fill");
     random_keys = keys;
