@@ -184,11 +184,57 @@ inserted 1,200 hold buffers in 15 minutes at 10 threads (2,102 endpoints before 
      - 202,678 um2, 72%
 
 Hold in shift and at TT were not judged at this stage. Detailed routing started once, at 07:51 UTC, before this stage
-existed, and was stopped. Sign-off has not run on this layout.
+existed, and was stopped.
+
+Detailed routing and the final stage
+------------------------------------
+
+``make top-final TOP_CORES=14`` at commit 9ca89d8 (flow files as at 9681a76) kept every stage up to the both-corner
+hold stage by their stamps and ran detailed routing and the final stage, from 10:57 to 14:29 UTC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-27
+   * - detailed routing
+     - 10,119 s at 14 threads (32 h 17 min of CPU), 0 violations after the sixth pass (5,279, 338, 20, 3, 3, 0);
+       peak 25.5 GB
+   * - wire
+     - 1,837,425 um (M2 525,673, M3 419,856, M4 428,680, M5 275,842, M6 146,809, M7 40,563 um)
+   * - final stage
+     - fill, report (17 min) and GDS merge; the report's own worst setup, -193.8 ps, is the clk to ``axi_clk``
+       crossing into ``u_ctrl.u_registers.result_q``, timed there with the corners mixed; sign-off reads that
+       crossing as met (+38.8 ps at SS)
+
+The layout picture is runs/colugo_fib.png (make top-picture on this database). Sign-off on it is signoff-top-15
+(runs/signoff-top-15.rst): setup, hold, slew on signal and clock pins fail. The own checks, at commit 3fb9d91 beside
+the sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - top-27
+     - top-26
+   * - make check-skew-top
+     - fail: 39.3 ps at SS (``req1_dst[49]`` at 667.9 ps to ``req1_credit`` at 707.2 ps), 24.7 ps at FF
+     - fail: 39.8 ps at SS, 20.5 ps at FF
+   * - make check-flat-top
+     - fail: func setup -98.4 ps at SS (156 endpoints; ``axi_clk_phase`` from ``u_clocks.axi_phase`` on the far port
+       branch, clocked at 740.1 ps), func hold -28.5 ps at FF (398), shift hold -65.6 ps at FF (298,
+       ``req0_dst[113]``); the partition alone: func setup +65.9 ps
+     - fail: -26.8, -29.8 and -34.7 ps
+
+Read against top-26, the new layout gains nothing yet that sign-off counts: top-26 had six repair rounds on its routed
+database, and top-27 has none. The rounds' scripts name top-22's cells, so top-27 needs a table of its own from
+signoff-top-15 (make eco-targets) and a round in a flow variant of its own after the route stage.
 
 Open after this run
 -------------------
 
+- No repair round after routing: setup, hold in both modes, slew on 176 signal pins and 7 clock pins fail sign-off
+  (signoff-top-15). The figures of record stay top-26's.
 - The ``axi_clk`` registers lie 54 ps after the mean on the global routes. The long stages are the divider's
   ``ICGx1`` gate (74 to 86 ps) and a delay chain buffer of the tree stage that drives a long net of the ``axi_clk``
   tree (``skew_delay_49``, 80 to 96 ps at SS in an STA session on a copy of the tree stage, global routes without the
