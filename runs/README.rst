@@ -395,14 +395,14 @@ counts standard cells without fill, taps included, and utilization adds the six 
      - 12,807 design area (flow report)
      - 55%
    * - top-27
-     - global route, repaired, then hold repaired at both corners on the global routes (empty build folder; grid metal
-       in the floorplan, SLVT tree, tree balanced again on the global routes); not routed
-     - -42.8
-     - -87
-     - -10.8 (32 lookup inputs, STA session)
+     - final, GDS written (empty build folder; grid metal in the floorplan, SLVT tree, tree balanced again on the
+       global routes, hold repaired at both corners on them); no repair round after routing
+     - -22.3 (sign-off)
+     - -576 (sign-off)
+     - -21.7 func FF, -98.5 shift SS (sign-off)
      - 0
-     - not routed
-     - 202,678 design area (flow report)
+     - 0
+     - 202,678 design area (flow report, global route)
      - 72%
 
 Records: `bank-1 <bank-1.rst>`_, `bank-2 <bank-2.rst>`_, `bank-3 <bank-3.rst>`_, `bank-4 <bank-4.rst>`_, `bank-5 <bank-5.rst>`_, `bank-6 <bank-6.rst>`_, `top-1 <top-1.rst>`_, `top-2 <top-2.rst>`_, `bank-7 <bank-7.rst>`_, `top-3 <top-3.rst>`_, `top-4 <top-4.rst>`_, `top-5 <top-5.rst>`_ (top-6 inside it), `top-7 <top-7.rst>`_, `top-8 <top-8.rst>`_, `top-9 <top-9.rst>`_, `top-10 <top-10.rst>`_, `bank-8 <bank-8.rst>`_, `top-11 <top-11.rst>`_, `bank-9 <bank-9.rst>`_, `top-12 <top-12.rst>`_, `bank-10 <bank-10.rst>`_, `top-14 <top-14.rst>`_ (top-13 inside it), `top-15 <top-15.rst>`_ (stopped at the tree stage), `top-16 <top-16.rst>`_ (stopped in detailed routing), `top-17 <top-17.rst>`_ (routed to GDS in a second session), `top-18 <top-18.rst>`_ (the repair round after routing; its routing not finished), `top-19 <top-19.rst>`_ (the repair round routed in full, GDS), `top-20 <top-20.rst>`_ (a second round, routed, not taken: the moved scan outputs missed setup), `top-21 <top-21.rst>`_ (the second round with repeaters, taken: slew from 27 pins to 7, hold at FF from 189 endpoints to 10), `bank-12 <bank-12.rst>`_ (empty build folder), `top-22 <top-22.rst>`_ (the mended RTL and the M8 and M9 grid, empty build folder), `top-23 <top-23.rst>`_ (a repair round on top-22 with M8 straps over the partitions; the grid trial inside it), `top-24 <top-24.rst>`_ (a trial of the tree fixes to global route), `top-25 <top-25.rst>`_ (a second repair round
@@ -416,4 +416,5 @@ Sign-off runs: `signoff-bank-1 <signoff-bank-1.rst>`_, `signoff-bank-2 <signoff-
 `signoff-top-13 <signoff-top-13.rst>`_ (top-25, every check: 26 passed, drc and ir among them; slack open; the runs
 electrical-top-25 and drc-top-25-seed7 inside it), `signoff-top-14 <signoff-top-14.rst>`_ (top-26, every check: 28
 passed; setup met, hold open; the runs slack-top-26 and drc-top-26-seed7 inside it), `signoff-bank-11
-<signoff-bank-11.rst>`_ (SIGNOFF PASS, bank-13, rebuilt on this machine). Function runs: `mutants-f8ef3e7 <mutants-f8ef3e7.rst>`_ (every mutant caught), `function-1cd56db <function-1cd56db.rst>`_ (the mended RTL and bench), `function-971e2ba <function-971e2ba.rst>`_ (the full return buffer check; every mutant caught), `function-6d86da4 <function-6d86da4.rst>`_ (the ECC counters through their range; the faults run faults-ecc inside it).
+<signoff-bank-11.rst>`_ (SIGNOFF PASS, bank-13, rebuilt on this machine), `signoff-top-15 <signoff-top-15.rst>`_
+(top-27, every check; setup, hold, slew and clock slew fail without a repair round). Function runs: `mutants-f8ef3e7 <mutants-f8ef3e7.rst>`_ (every mutant caught), `function-1cd56db <function-1cd56db.rst>`_ (the mended RTL and bench), `function-971e2ba <function-971e2ba.rst>`_ (the full return buffer check; every mutant caught), `function-6d86da4 <function-6d86da4.rst>`_ (the ECC counters through their range; the faults run faults-ecc inside it).

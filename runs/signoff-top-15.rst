@@ -39,9 +39,15 @@ from 14:30 UTC, at commit 3fb9d91 with the pending list of commit 9ca89d8 (top-2
    * - bench
      - 16 of 16, 77 s in all on a loaded machine (sign-off notes over 40 s), 1.901 lookups a cycle
      - 16 of 16, 50 s
+   * - ir
+     - pass: VDD 1.40% (9.81 mV), VSS 1.41% (9.86 mV)
+     - VSS 1.4086%, VDD 1.4007%
+   * - mutants
+     - pass: of 54 drawn, 48 caught, 2 hung (caught by the time-out), 2 equivalent, 2 set aside by rule
+     - 100% (30 of 30), control 100%
 
 Passed besides: lock, size, structure, design, crossings, placement, grid, lvs, equiv, parasitics, corners, macros,
-coverage, exceptions, constrained, sdc, power, rtl, routing. The rest of the run is below.
+coverage, exceptions, constrained, sdc, power, rtl, routing.
 
 The setup, hold and slew misses are those that the repair rounds after routing had closed or reduced on top-22 to
 top-26 (slew repair on the extracted wires and scan output repeaters, cell swaps on the engine paths, delay cells at
