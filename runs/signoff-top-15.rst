@@ -43,7 +43,7 @@ from 14:30 UTC, at commit 3fb9d91 with the pending list of commit 9ca89d8 (top-2
      - pass: VDD 1.40% (9.81 mV), VSS 1.41% (9.86 mV)
      - VSS 1.4086%, VDD 1.4007%
    * - mutants
-     - pass: of 54 drawn, 48 caught, 2 hung (caught by the time-out), 2 equivalent, 2 set aside by rule
+     - pass: of 54 drawn, 48 caught, 2 hung, 2 equivalent, 2 set aside by rule
      - 100% (30 of 30), control 100%
 
 Passed besides: lock, size, structure, design, crossings, placement, grid, lvs, equiv, parasitics, corners, macros,
