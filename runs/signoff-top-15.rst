@@ -42,14 +42,22 @@ from 14:30 UTC, at commit 3fb9d91 with the pending list of commit 9ca89d8 (top-2
    * - ir
      - pass: VDD 1.40% (9.81 mV), VSS 1.41% (9.86 mV)
      - VSS 1.4086%, VDD 1.4007%
+   * - drc
+     - pass: 0 judged markers in 583 of the die's 2,912 windows (6,328 s); 277,269 markers in the 19 rules that stock
+       blocks break too, not judged
+     - 0 markers in 583 windows
    * - mutants
      - pass: of 54 drawn, 48 caught, 2 hung, 2 equivalent, 2 set aside by rule
      - 100% (30 of 30), control 100%
 
 Passed besides: lock, size, structure, design, crossings, placement, grid, lvs, equiv, parasitics, corners, macros,
-coverage, exceptions, constrained, sdc, power, rtl, routing.
+coverage, exceptions, constrained, sdc, power, rtl, routing, levels, goals.
 
 The setup, hold and slew misses are those that the repair rounds after routing had closed or reduced on top-22 to
 top-26 (slew repair on the extracted wires and scan output repeaters, cell swaps on the engine paths, delay cells at
 hold endpoints); no round has run on top-27. signoff/pending now gives top-27's figures in its rows for setup, hold,
 slew and clock slew.
+
+At 16:39 UTC, when this record was written, the run had reported every check but faults and record, and had not
+printed its end line. Those two and the run's verdict are not recorded here. With setup, hold, electrical and clocks
+failing, the run cannot end in SIGNOFF PASS.
